@@ -94,7 +94,9 @@ The overflow of the intermediate rounds lay at the west tile pin band, near
 micron, because the database keeps the clock layers of its floorplan (M4 to
 M7). The flow now sets clock nets to M5 to M7 (MIN_CLK_ROUTING_LAYER) at the
 floorplan and again before global route, which puts the trunk on M6 along
-the channel. That took 25 ps off the insertion of run 5.
+the channel. In runs 1 and 2 global route added 20 to 23 ps to the
+insertion that the tree stage had estimated on M5. In run 5, with the
+clock on M5 to M7, it took 25 ps off.
 
 ========  =========  =========  =====  ==========  ==============  =============
 Run       Tile pin   Insertion  Skew   Setup       Hold slow/fast  Hold buffers

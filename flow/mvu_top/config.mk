@@ -70,6 +70,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(MEMORY_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/mvu_tile_fast.lib $(MEMORY_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/mvu_tile_typical.lib $(MEMORY_LIBS)
 export HOLD_SLACK_MARGIN = 15
 
 # Clock tree: trunk and taps by clock_tree.tcl, balance and repair by

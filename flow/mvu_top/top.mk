@@ -106,7 +106,7 @@ do-top-grt:
 
 # Detailed routing runs on more threads than the other stages, and always on
 # this many, so that a rebuild repeats it exactly
-TOP_ROUTE_THREADS := 11
+TOP_ROUTE_THREADS := 13
 
 top-route: top-grt
 	@$(STAMP) --name top-route --stamp $(TOP)/route.stamp --after $(TOP)/grt.stamp \
