@@ -154,6 +154,11 @@ source $::env(TOP_SDC)
 clock_tree::update
 clock_report::write $::env(REPORTS_DIR)/4_clock_tree.txt $clock_tree::tile_insertion
 
+# Order the scan chains by clock arrival
+source $::env(PROJECT_ROOT)/flow/common/scan.tcl
+source $::env(TOP_FLOW_DIR)/scan_order.tcl
+clock_tree::update
+
 # Repair slew and capacitance, which the tree and a freed scan_en can break,
 # then setup and hold at both corners, and legalize
 repair_design_helper

@@ -81,7 +81,7 @@ top-early-placed: top-place
 # Clock tree, routing and GDS. Each stage starts from the saved database of
 # the stage before it.
 TOP_TILE_ALL_VIEWS := $(addprefix $(BUILD)/mvu_tile/abstract/,mvu_tile.lef mvu_tile_slow.lib mvu_tile_fast.lib)
-TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,flow.sdc clock_tree.tcl post_cts.tcl clock_report.tcl)
+TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,flow.sdc clock_tree.tcl post_cts.tcl clock_report.tcl scan_order.tcl) $(PROJECT_ROOT)/flow/common/scan.tcl
 
 top-cts: top-place
 	@$(STAMP) --name top-cts --stamp $(TOP)/cts.stamp --after $(TOP)/place.stamp \
