@@ -1,17 +1,18 @@
 # Top scan chain order after the clock tree
 
-# Each core_clk chain keeps its flops but visits them in windows of clock
-# arrival, from the latest window to the earliest, so that a shift path
-# launches at most one window before the flop it feeds is clocked. Ordered
-# by location alone, neighbours in a chain sat up to 50 ps apart in either
-# direction, and hold repair found 5,280 endpoints, most of them scan
-# inputs. The reg_clk chain keeps its order.
+# Each core_clk chain keeps its flops but visits them clock leaf by clock
+# leaf, in the order of the clock tree above the leaves. A shift path then
+# mostly joins two flops on one leaf, or on two leaves of one buffer, whose
+# clock paths share all but their last stage. Ordered by location alone,
+# neighbours in a chain often hung below different clock gates, where the
+# 5% derate on the unshared clock path alone broke hold, and repair after
+# the tree found 5,280 failing endpoints, most of them scan inputs. The
+# reg_clk chain keeps its order.
 
 namespace eval scan_order {
   variable chains {32 33 34 35 36 37 38}
   variable register_chain 39
   variable buffers [dict create]
-  variable window 25.0
   variable first_stages {*first_stage*}
 }
 
@@ -69,6 +70,38 @@ proc scan_order::follow {net} {
   return ""
 }
 
+# Drivers above a clock net, root first, through buffers and clock gates;
+# the leaf's own driver is left out, so that siblings share a path
+proc scan_order::tree_path {net} {
+  set path {}
+  set net [scan_order::parent_net $net]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set path [linsert $path 0 [[$driver getInst] getName]]
+    set net [scan_order::parent_net $net]
+  }
+  return [join $path " "]
+}
+
+# Clock net above the driver of a clock net, or NULL at a port or a tap
+proc scan_order::parent_net {net} {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return "NULL"
+  }
+  set inst [$driver getInst]
+  foreach pin {A CLK} {
+    set input [$inst findITerm $pin]
+    if { $input != "NULL" && [$input getNet] != "NULL" } {
+      return [$input getNet]
+    }
+  }
+  return "NULL"
+}
+
 # Remove the buffers that the old order passed through and that now drive
 # nothing
 proc scan_order::remove_dead_buffers {} {
@@ -111,27 +144,22 @@ foreach index $scan_order::chains {
     utl::error FLW 9401 "scan order: chain $index has no flops"
   }
 
-  # Sort the flops into windows of clock arrival, latest first, and walk
-  # each window along the strip, turning at its ends. A 25-ps window at the
-  # slow corner is about 15 ps at the fast one, within the 25 ps that a
-  # scan flop's clock-to-output leaves over its scan input's hold and the
-  # hold margin.
-  set flops {}
+  # Group the flops by clock leaf, and walk the leaves in the order of the
+  # tree above them, siblings along the strip, so that neighbours in the
+  # chain share as much of their clock path as possible
+  set leaves [dict create]
   foreach inst $members {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr { [$box yMin] / double($dbu) }] [clock_report::arrival [$inst findITerm CLK]]]
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst [expr { [$box yMin] / double($dbu) }]]
   }
-  set latest [tcl::mathfunc::max {*}[lmap flop $flops { lindex $flop 2 }]]
-  set windows [dict create]
-  foreach flop $flops {
-    dict lappend windows [expr { int(($latest - [lindex $flop 2]) / $scan_order::window) }] $flop
+  set keyed {}
+  dict for {leaf flops} $leaves {
+    set height [expr { [tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 1 }]] / [llength $flops] }]
+    lappend keyed [list [scan_order::tree_path [$block findNet $leaf]] $height [lsort -real -index 1 $flops]]
   }
   set order {}
-  set upward 0
-  foreach window [lsort -integer [dict keys $windows]] {
-    set walk [lsort -real [expr { $upward ? "-increasing" : "-decreasing" }] -index 1 [dict get $windows $window]]
-    lappend order {*}[lmap flop $walk { lindex $flop 0 }]
-    set upward [expr { !$upward }]
+  foreach leaf [lsort -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order {*}[lmap flop [lindex $leaf 2] { lindex $flop 0 }]
   }
 
   # Keep a synchronizer's first stage off the end of the chain
@@ -153,8 +181,7 @@ foreach index $scan_order::chains {
   scan::drive_output "scan_out\[$index\]" $previous
 
   dict set orders $index $order
-  utl::info FLW 9402 [format "scan order: chain %d: %d flops in %d windows from %.1f ps down" \
-    $index [llength $order] [dict size $windows] $latest]
+  utl::info FLW 9402 "scan order: chain $index: [llength $order] flops over [dict size $leaves] clock leaves"
 }
 
 # Write the chains in shift order over the placement's report, which the
