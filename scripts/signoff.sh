@@ -34,9 +34,12 @@ step() {
 tile_results=build/mvu_tile/results/asap7/mvu_tile/base
 top_results=build/mvu_top/results/asap7/mvu_top/base
 
-# Sign-off command, tile first; the flat timing reads its netlists and SPEFs
-step tile-signoff signoff run signoff/mvu_tile.toml -j 8
-step top-signoff signoff run signoff/mvu_top.toml -j 8
+# Sign-off command, tile first; the flat timing reads its netlists and SPEFs.
+# With SIGNOFF_RECORD=1 the figures go to runs/signoff.csv.
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+step tile-signoff signoff run signoff/mvu_tile.toml -j 8 "${record[@]}"
+step top-signoff signoff run signoff/mvu_top.toml -j 8 "${record[@]}"
 
 # Scan shift through every chain
 step tile-scan scripts/scan_shift.sh tile $tile_results/6_final.odb --work $out/scan_tile

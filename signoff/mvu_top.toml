@@ -1,6 +1,9 @@
 include = ["signoff/mvu_top.limits.toml", "flow/mvu_top/bumps.toml"]
 design = "design.json"
 
+# The top holds four tiles and five times their cells: longer time-outs
+patience = 3
+
 [files]
 synth = "build/mvu_top/results/asap7/mvu_top/base/1_2_yosys.v"
 odb = "build/mvu_top/results/asap7/mvu_top/base/6_final.odb"

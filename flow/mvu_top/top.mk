@@ -93,20 +93,20 @@ do-top-cts:
 	$(TOP_ORFS) do-cts
 	cat $(TOP)/reports/asap7/mvu_top/base/4_clock_tree_repaired.txt
 
+# Global and detailed routing run on more threads than the other stages, and
+# always on this many, so that a rebuild repeats them exactly
+TOP_ROUTE_THREADS := 13
+
 top-grt: top-cts
 	@$(STAMP) --name top-grt --stamp $(TOP)/grt.stamp --after $(TOP)/cts.stamp \
 	  --files $(TOP_SETTINGS) $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/post_global_route.tcl \
-	    $(TOP_FLOW)/clock_report.tcl \
+	    $(TOP_FLOW)/clock_report.tcl --setting TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb \
 	  -- $(MAKE) --no-print-directory do-top-grt
 
 do-top-grt:
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_1_grt
 	cat $(TOP)/reports/asap7/mvu_top/base/5_1_grt_clock_tree.txt
-
-# Detailed routing runs on more threads than the other stages, and always on
-# this many, so that a rebuild repeats it exactly
-TOP_ROUTE_THREADS := 13
 
 top-route: top-grt
 	@$(STAMP) --name top-route --stamp $(TOP)/route.stamp --after $(TOP)/grt.stamp \
