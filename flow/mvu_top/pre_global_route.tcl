@@ -3,3 +3,10 @@
 # Set the clock layers again from the settings, because the database keeps
 # the ones of the floorplan it was made from.
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Let global routing end with overflow at the tile pin bands and at a few
+# clock roots, and leave them to the detailed router. The cells at a tile's
+# edge hold little capacity beside its obstruction, and the clock nets may
+# use only M5 to M7, so about 300 cells there stayed over capacity through
+# 30 extra iterations (about 15 minutes) without converging.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
