@@ -789,6 +789,15 @@ inverts its data once for each flip-flop, and the shift test allows for it.
 No chain ends on the first stage of a synchronizer. The clock gates take
 scan_en on their test enable, so every register shifts.
 
+The chains are stitched by location after global placement. Once the top's
+clock tree is built, each core_clk chain at the top keeps its flip-flops but
+is ordered again, clock leaf by clock leaf in the order of the tree above
+the leaves. A shift path then joins two flip-flops whose clock paths share
+all but their last stage or two. Two neighbours below different clock gates
+lose hold to the 5% derate on their unshared clock paths even at equal
+arrival, and the location order left 5,280 failing hold endpoints after the
+tree (run route_r5_top), against 1,130 in the tree order.
+
 Library set
 -----------
 

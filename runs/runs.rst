@@ -106,6 +106,27 @@ router's count. A dash means that the stage was not reached.
      - 19,263 after the first pass
      - die 397.764 x 251.640 um
 
+   * - route_r5_top
+     - 37d2e5c
+     - mvu_top
+     - global route
+     - 0 (+6.7, flow)
+     - 0
+     - +15.0 (flow)
+     - 0
+     - --
+     - die 397.764 x 251.640 um, 979 hold buffers
+   * - route_r5_top
+     - 37d2e5c
+     - mvu_top
+     - detailed route, in progress
+     - --
+     - --
+     - --
+     - --
+     - 19,453 after the first pass
+     - as above
+
 Records:
 
 - trial_r4.rst: the first synthesis and placement of both levels at
@@ -118,3 +139,5 @@ Records:
   in detailed routing.
 - top_first_pass.rst: the runs that designed the top's clock trunk, taps
   and padding, through global route.
+- route_r5_top.rst: the top's scan chains ordered along the clock tree,
+  global route, and the first pass of its detailed routing.

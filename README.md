@@ -22,15 +22,17 @@ edge and the clock pin at the southwest corner.
 ## Status
 
 The design is not signed off. The tile is routed to GDS and passes
-`signoff run signoff/mvu_tile.toml` (SIGNOFF PASS, run route_r5, commit
-75143f5). The top is placed, and its clock tree and routing are in work. A
-first pass (run route_r5_top_first) had 611 ps of insertion against the
-595-ps limit and was stopped with 19,263 violations after its first
-detailed-routing pass. The committed tree scripts then reached 543 ps of
-insertion and 63 ps of skew at global route in the flow's report, with no
-overflow, in a development run whose detailed routing had not finished.
-The top therefore has no GDS, no whole sign-off run, no IR figure and no
-flat timing yet, and signoff/pending lists what stays open.
+`signoff run signoff/mvu_tile.toml` (SIGNOFF PASS, run route_r5, rebuilt at
+commit 7349346 with the same figures). The top is not routed yet. Run
+route_r5_top (commit 37d2e5c) took it through its designed clock tree and
+global route: 545 ps of insertion and 65 ps of skew, +6.7 ps of setup and
++15.0 ps of hold in the flow's report, no overflow in the final global
+route, and 979 hold buffers where the previous runs needed about 6,800,
+because the top's scan chains are now ordered along the clock tree after
+it is built (runs/route_r5_top.rst). Its detailed routing had not finished
+when this state was committed. The top therefore has no GDS, no whole
+sign-off run, no IR figure and no flat timing yet, and signoff/pending
+lists what stays open.
 
 RTL freeze is not declared yet. It waits for the first routed top and its
 sign-off run and IR check, which may still call for RTL or outline changes.
@@ -42,7 +44,7 @@ stands at 397.764 x 251.640 um (1.58 to 1) until the freeze fixes it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); top +6.7 ps at global route (flow's report) | route_r5, route_r5_top_first |
+| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); top +6.7 ps, hold +15.0 ps at global route (flow's report) | route_r5, route_r5_top |
 | LSTM step, 64 units, 64-element input | <= 300 cycles | 237 | bench workload, commit 871ef18 |
 | Recurrent loop | <= 30 cycles | 23 (24 when a step's last unit is fifth in its pass) | bench workload |
 | SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT, routed); top 0 (placed) | route_r5, place_r5 |
@@ -50,7 +52,7 @@ stands at 397.764 x 251.640 um (1.58 to 1) until the freeze fixes it.
 | Channels between tiles | <= 10 um | mid channel 8.6 um | place_r5 |
 | Outline | about 3:2 | 1.58 (397.8 x 251.6 um) | place_r5 |
 | Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation (placed top) | route_r5, place_r5 |
-| Insertion delay, skew | <= 595 ps, <= 100 ps | tile 275 ps and 82 ps inside; top 543 ps, 63 ps at global route (flow's report, not flat) | route_r5, route_r5_top_first |
+| Insertion delay, skew | <= 595 ps, <= 100 ps | tile 275 ps and 82 ps inside; top 545 ps, 65 ps at global route (flow's report, not flat) | route_r5, route_r5_top |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top not measured | route_r5 |
 | Tile cells | about 25,000 | 19,025 logic cells routed (20,314 placed with scan) | route_r5, place_r5 |
 | Top's own cells | about 18,000 | 49,666 placed | place_r5 |
