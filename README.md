@@ -98,8 +98,9 @@ build/. scripts/signoff.sh runs the signoff command on both levels and the
 project's own checks: the scan shift simulation through every chain, flat
 timing with insertion delay and skew over every sink, the Vt report, the
 floorplan check, the four-state reset simulation and each check's
-self-test. The SDC files source the signoff command's sdc.tcl, which an
-integrator needs beside them.
+self-test. With SIGNOFF_RECORD=1 the sign-off runs write their figures to
+runs/signoff.csv. The SDC files source the signoff command's sdc.tcl, which
+an integrator needs beside them.
 
 ## Test command
 
