@@ -84,15 +84,19 @@ The first pass of detailed routing took 36 minutes on 13 threads, the last
 That is as many as the first route of top_first_pass.rst (19,263), although
 this top carries about 5,800 fewer hold buffers, so the hold buffers were
 not what crowded M2. Per placed cell the top has twice the tile's first-pass
-violations (0.36 against 0.18). The second pass was running when this record
-was written.
+violations (0.36 against 0.18). The second pass took 53 minutes and left
+3,210 violations; the third had 2,870 at 30% when this record was written,
+and the run ended with the session.
 
 Global routing also showed where the clock nets crowd the die centre. The 32
 register-file entry gates sit together near (199, 114) um, and each drives a
 root buffer whose net reaches four branch buffers spread over the whole
 register file (about 27 x 21 um), on M5 to M7 with the tree builder's
 double-spacing rule. Those 32 root nets overlap, and the region held most
-of the global-route cells left over capacity.
+of the global-route cells left over capacity. The cause is not settled: the
+same clock tree database, routed globally in a session of its own (4
+threads, the platform's adjustments, no repair), reached no overflow at the
+8th extra iteration both with and without the tree builder's rule.
 
 What is left
 ------------

@@ -124,7 +124,7 @@ router's count. A dash means that the stage was not reached.
      - --
      - --
      - --
-     - 19,453 after the first pass
+     - 19,453 after the first pass, 3,210 after the second
      - as above
 
 Records:

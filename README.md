@@ -29,8 +29,9 @@ global route: 545 ps of insertion and 65 ps of skew, +6.7 ps of setup and
 +15.0 ps of hold in the flow's report, no overflow in the final global
 route, and 979 hold buffers where the previous runs needed about 6,800,
 because the top's scan chains are now ordered along the clock tree after
-it is built (runs/route_r5_top.rst). Its detailed routing had not finished
-when this state was committed. The top therefore has no GDS, no whole
+it is built (runs/route_r5_top.rst). Its detailed routing went from 19,453
+violations after the first pass to 3,210 after the second, and had not
+finished when this state was committed. The top therefore has no GDS, no whole
 sign-off run, no IR figure and no flat timing yet, and signoff/pending
 lists what stays open.
 
