@@ -6,60 +6,83 @@
 # with clock insertion and skew, the Vt split, the floorplan targets and the
 # four-state reset simulation. Every step runs even after a failure, and the
 # last line counts them. `make signoff` builds both levels first.
+#
+# Three lanes run side by side: the tile's sign-off (4 jobs), the top's
+# sign-off (8 jobs), and the own checks one after another. Flat timing reads
+# both sign-off runs' netlists and parasitics, so it runs after them. Each
+# step writes build/owncheck/logs/STEP.log and STEP.rc; the logs are printed
+# in order at the end, and a step without a status of 0 counts as failed.
 set -u
 cd "$(dirname "$0")/.."
 export PROJECT_ROOT=$PWD
 out=build/owncheck
-mkdir -p $out
+logs=$out/logs
+rm -rf $logs
+mkdir -p $logs
 
-passed=0
-failed=0
-failures=""
-
-step() {
+# Run one step into its log and record its exit status
+run_step() {
   local name=$1
   shift
-  echo "signoff: === $name: $*"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "signoff: $name passed ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "signoff: $name FAILED ($((SECONDS - start)) s)"
-  fi
+  echo "$*" > $logs/$name.command
+  "$@" > $logs/$name.log 2>&1
+  local status=$?
+  echo $status > $logs/$name.rc
+  echo "$((SECONDS - start))" > $logs/$name.seconds
+  echo "signoff: $name finished with status $status ($((SECONDS - start)) s)"
 }
 
 tile_results=build/mvu_tile/results/asap7/mvu_tile/base
 top_results=build/mvu_top/results/asap7/mvu_top/base
 
-# Sign-off command, tile first; the flat timing reads its netlists and SPEFs.
 # With SIGNOFF_RECORD=1 the figures go to runs/signoff.csv.
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-step tile-signoff signoff run signoff/mvu_tile.toml -j 8 "${record[@]}"
-step top-signoff signoff run signoff/mvu_top.toml -j 8 "${record[@]}"
 
-# Scan shift through every chain
-step tile-scan scripts/scan_shift.sh tile $tile_results/6_final.odb --work $out/scan_tile
-step top-scan scripts/scan_shift.sh top $top_results/6_final.odb $tile_results/6_final.odb --work $out/scan_top
+own_checks() {
+  # Scan shift through every chain
+  run_step tile-scan scripts/scan_shift.sh tile $tile_results/6_final.odb --work $out/scan_tile
+  run_step top-scan scripts/scan_shift.sh top $top_results/6_final.odb $tile_results/6_final.odb \
+    --work $out/scan_top
+  # Vt split of the routed databases
+  run_step vt-report python3 scripts/vt_report.py $tile_results/6_final.odb $top_results/6_final.odb \
+    --out $out/vt_report.txt
+  # Each own check on a bad input
+  run_step scan-selftest tests/scan_shift_selftest.sh
+  run_step vt-selftest tests/vt_report_selftest.sh
+  run_step flat-selftest python3 tests/flat_timing_selftest.py
+  # Floorplan and scan targets, and the four-state reset simulation
+  run_step floorplan-check python3 scripts/check_floorplan.py
+  run_step fourstate tests/fourstate.sh
+}
 
-# Flat timing, insertion delay and skew over every sink
-step flat-timing python3 scripts/flat_timing.py --threads 8 --out $out/flat
+# Sign-off command on both levels, and the own checks, side by side
+run_step tile-signoff signoff run signoff/mvu_tile.toml -j 4 "${record[@]}" &
+run_step top-signoff signoff run signoff/mvu_top.toml -j 8 "${record[@]}" &
+own_checks &
+wait
 
-# Vt split of the routed databases
-step vt-report python3 scripts/vt_report.py $tile_results/6_final.odb $top_results/6_final.odb \
-  --out $out/vt_report.txt
+# Flat timing, insertion delay and skew over every sink, from both sign-off runs
+run_step flat-timing python3 scripts/flat_timing.py --threads 8 --out $out/flat
 
-# Each own check on a bad input
-step scan-selftest tests/scan_shift_selftest.sh
-step vt-selftest tests/vt_report_selftest.sh
-step flat-selftest python3 tests/flat_timing_selftest.py
-
-# Floorplan and scan targets, and the four-state reset simulation
-step floorplan-check python3 scripts/check_floorplan.py
-step fourstate tests/fourstate.sh
+# Print every log in order and count
+passed=0
+failed=0
+failures=""
+for name in tile-signoff top-signoff tile-scan top-scan flat-timing vt-report \
+  scan-selftest vt-selftest flat-selftest floorplan-check fourstate; do
+  echo "signoff: === $name: $(cat $logs/$name.command 2>/dev/null)"
+  cat $logs/$name.log 2>/dev/null || echo "signoff: no log for $name"
+  if [ "$(cat $logs/$name.rc 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed ($(cat $logs/$name.seconds) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "signoff: $name FAILED"
+  fi
+done
 
 echo "signoff: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

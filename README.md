@@ -99,7 +99,9 @@ build/. scripts/signoff.sh runs the signoff command on both levels and the
 project's own checks: the scan shift simulation through every chain, flat
 timing with insertion delay and skew over every sink, the Vt report, the
 floorplan check, the four-state reset simulation and each check's
-self-test. With SIGNOFF_RECORD=1 the sign-off runs write their figures to
+self-test. The two sign-off runs and the own checks run side by side (4, 8
+and 1 jobs); flat timing follows, since it reads both runs' netlists and
+parasitics. Each step's log is in build/owncheck/logs. With SIGNOFF_RECORD=1 the sign-off runs write their figures to
 runs/signoff.csv. The SDC files source the signoff command's sdc.tcl, which
 an integrator needs beside them.
 
