@@ -478,9 +478,13 @@ place at somewhat more than its R = 4 count. The unique logic is about
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze. The dimensions below are derived from
-the trial at R = 4 and are estimates until the R = 5 tile and top have been
-through the floorplan scripts.
+RTL freeze is declared at commit f4e909a, the last commit that changed the
+RTL, after the first routed top (run route_r5_top) and its sign-off run and
+IR check. It fixes the outline at 397.764 x 251.640 um (1.58 to 1), with
+tiles of 160.272 x 119.340 um, a spine of 68.1 um and a mid channel of
+8.64 um. Later RTL changes need a reason from a report, a review or a
+failing test. The derivation below starts from the trial at R = 4; the
+placement at R = 5 (run place_r5) took the figures above.
 
 Tile
 ~~~~
@@ -562,8 +566,8 @@ outline. The top at R = 5 captures 160 bits from each tile instead of 128,
 so its cells will need a somewhat wider spine than this. A spine of up to
 about 73 um keeps the outline within 1.6 to 1. The placement at R = 5 (run
 place_r5), with the top's cell area of 6,328 um2, took a spine of 68.1 um
-and a die of 397.764 x 251.640 um, 1.58 to 1. The outline is fixed at RTL
-freeze.
+and a die of 397.764 x 251.640 um, 1.58 to 1, the outline that RTL freeze
+fixes.
 
 The mid channel is the one nearest 30 rows (8.1 um) that keeps the flipped
 tiles' pins on track, and it was 8.64 um in the trial, 1.36 um under the

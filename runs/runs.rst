@@ -119,13 +119,33 @@ router's count. A dash means that the stage was not reached.
    * - route_r5_top
      - 37d2e5c
      - mvu_top
-     - detailed route, in progress
+     - detailed route
      - --
      - --
      - --
      - --
-     - 19,453 after the first pass, 3,210 after the second
+     - 0 after nine passes (19,453 after the first), 4 h 28 min
      - as above
+   * - route_r5_top
+     - 37d2e5c
+     - mvu_top
+     - final (flow's report)
+     - 0 (+7.0, flow)
+     - 0
+     - -0.9 (flow)
+     - --
+     - 0 router
+     - 53,905 cells, insertion 492 ps, skew 72 ps (flow)
+   * - route_r5_top
+     - 48ce9c8
+     - mvu_top
+     - sign-off (make signoff), stopped in drc
+     - 0
+     - 0
+     - -0.9 (1 endpoint)
+     - --
+     - not read (88 of 208 windows)
+     - open: electrical (77 slew pins), slack, clocks (18 pins), ir (3.23%)
 
 Records:
 
@@ -140,4 +160,5 @@ Records:
 - top_first_pass.rst: the runs that designed the top's clock trunk, taps
   and padding, through global route.
 - route_r5_top.rst: the top's scan chains ordered along the clock tree,
-  global route, and the first pass of its detailed routing.
+  global route, detailed route, GDS, the first sign-off run of the routed
+  top (stopped in drc) and the shared balance pad experiment.

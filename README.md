@@ -13,8 +13,9 @@ updates the LSTM cell and writes h back for the next step.
 The picture is the routed tile of run route_r5 (160.3 x 119.3 um): ten
 weight memories on the west, north and south edges, the multipliers, adder
 trees and accumulators between them, and every pin and the clock on the
-east edge, which faces the spine. The placed top of run place_r5 is in
-runs/place_r5_top_small.png: four tiles (R0, MX, MY and R180) around the
+east edge, which faces the spine. The routed top of run route_r5_top is in
+runs/route_r5_top.png (the placed top of run place_r5 in
+runs/place_r5_top_small.png): four tiles (R0, MX, MY and R180) around the
 spine that holds the top's logic and four memories, streams on the south
 edge, register port on the west edge at the mid channel, scan on the north
 edge and the clock pin at the southwest corner.
@@ -22,41 +23,64 @@ edge and the clock pin at the southwest corner.
 ## Status
 
 The design is not signed off. The tile is routed to GDS and passes
-`signoff run signoff/mvu_tile.toml` (SIGNOFF PASS, run route_r5, rebuilt at
-commit 7349346 with the same figures). The top is not routed yet. Run
-route_r5_top (commit 37d2e5c) took it through its designed clock tree and
-global route: 545 ps of insertion and 65 ps of skew, +6.7 ps of setup and
-+15.0 ps of hold in the flow's report, no overflow in the final global
-route, and 979 hold buffers where the previous runs needed about 6,800,
-because the top's scan chains are now ordered along the clock tree after
-it is built (runs/route_r5_top.rst). Its detailed routing went from 19,453
-violations after the first pass to 3,210 after the second, and had not
-finished when this state was committed. The top therefore has no GDS, no whole
-sign-off run, no IR figure and no flat timing yet, and signoff/pending
-lists what stays open.
+`signoff run signoff/mvu_tile.toml` (SIGNOFF PASS, run route_r5, passed
+again in `make signoff` on commit 48ce9c8). The top is routed to GDS (run
+route_r5_top, flow files unchanged since commit 37d2e5c): detailed routing
+ended with no violation after nine passes and 4 h 28 min on 13 threads,
+the flow's final report gives setup +7.0 ps, hold -0.9 ps, 492 ps of
+insertion and 72 ps of skew, and the hand-off views of both levels were
+written (`make handoff`). The first whole sign-off run of the routed top,
+in `make signoff` on commit 48ce9c8, read every check but drc, which was
+at 88 of its 208 windows when it was stopped to land this state, so
+there is no top verdict yet. Its misses are real in four checks, each in signoff/pending:
 
-RTL freeze is not declared yet. It waits for the first routed top and its
-sign-off run and IR check, which may still call for RTL or outline changes.
-The RTL has not changed since commit f4e909a: the second review's cases,
-the coverage and the tile's sign-off called for no change. The outline
-stands at 397.764 x 251.640 um (1.58 to 1) until the freeze fixes it.
+- electrical: 77 pins over the 320-ps slew limit, mostly on a NAND2x1 of
+  scan_mode with 48 loads across the spine, which the
+  flow never buffers because it holds scan_mode at 0;
+- slack: one hold path at the fast corner misses by 0.9 ps;
+- clocks: 18 clock pins at 88 ps of slew against 60 ps at TT;
+- ir: 3.23% static drop on VDD and 2.86% on VSS against 2.5%, worst at the
+  cell memory in the spine.
+
+Each other check that the run read failed at most on one item, a row of
+signoff/pending that the routed top had made stale ("nothing fails under
+the pending row"); those rows are removed. drc, and whatever follows it,
+was not read. The scan shift simulation flushes all 40 chains of the routed top
+and the 8 of the routed tile, and the Vt report finds no SLVT cell at
+either level. Flat timing of the routed top with the four tiles
+(scripts/flat_timing.py, run on its own beside the sign-off runs) gives
+setup +7.0 ps at the slow corner and the same -0.9-ps hold path at the fast
+corner, and counts one unconstrained endpoint in the shift mode
+(u_sequencer.tile_reset_n[0], probably reached from core_rst_n through
+the reset bypass, which shift.sdc bounds only by a maximum delay; not
+confirmed), so it fails; insertion and
+skew over all 16,016 core_clk sinks, tiles included, are 492.3 ps and
+94.0 ps, within 595 and 100 ps. `make signoff` had not reached its own flat
+timing step, which follows the top's sign-off run, when it was stopped.
+
+RTL freeze is declared at commit f4e909a, the last commit that changed
+rtl/. None of the misses above calls for an RTL change: they are repair,
+clock-tree and power-grid work. The outline is fixed at 397.764 x 251.640
+um (1.58 to 1): four tiles of 160.272 x 119.340 um at 51.9% utilization
+placed, a spine of 68.1 um and a mid channel of 8.64 um. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); top +6.7 ps, hold +15.0 ps at global route (flow's report) | route_r5, route_r5_top |
+| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); routed top with its tiles, flat: setup +7.0 ps, hold -0.9 ps at the fast corner (one endpoint) | route_r5, route_r5_top |
 | LSTM step, 64 units, 64-element input | <= 300 cycles | 237 | bench workload, commit 871ef18 |
 | Recurrent loop | <= 30 cycles | 23 (24 when a step's last unit is fifth in its pass) | bench workload |
-| SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT, routed); top 0 (placed) | route_r5, place_r5 |
+| SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT); top 0 (42,426 RVT, 11,479 LVT), both routed | route_r5, route_r5_top |
 | Tile utilization | 52% | 51.9% placed, 53.2% routed | place_r5, route_r5 |
 | Channels between tiles | <= 10 um | mid channel 8.6 um | place_r5 |
-| Outline | about 3:2 | 1.58 (397.8 x 251.6 um) | place_r5 |
-| Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation (placed top) | route_r5, place_r5 |
-| Insertion delay, skew | <= 595 ps, <= 100 ps | tile 275 ps and 82 ps inside; top 545 ps, 65 ps at global route (flow's report, not flat) | route_r5, route_r5_top |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top not measured | route_r5 |
+| Outline | about 3:2 | 1.58 (397.764 x 251.640 um), fixed at RTL freeze | place_r5 |
+| Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation of the routed databases | route_r5, route_r5_top |
+| Insertion delay, skew | <= 595 ps, <= 100 ps | 492.3 ps and 94.0 ps over all 16,016 core_clk sinks, tiles included (flat, slow corner) | route_r5_top |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top 3.23% VDD, 2.86% VSS (missed) | route_r5, route_r5_top |
 | Tile cells | about 25,000 | 19,025 logic cells routed (20,314 placed with scan) | route_r5, place_r5 |
-| Top's own cells | about 18,000 | 49,666 placed | place_r5 |
+| Top's own cells | about 18,000 | 53,905 routed (49,666 placed) | route_r5_top, place_r5 |
 | Total cells, memories | about 118,000, 36 | 130,922 placed, 44 | place_r5 |
 
 TILE_ROWS was set to 5 by the sizing rule: the trial at 4 placed 16,283
