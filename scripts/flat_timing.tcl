@@ -98,11 +98,17 @@ if {$parasitics} {
 }
 
 # Count unconstrained endpoints. In shift mode the clock gates' SE pins are
-# left out, since they are free only because of the workaround above.
+# left out, since they are free only because of the workaround above, and so
+# are the scan flops' D pins: with SE held at 1 a scan flop captures SI, so
+# nothing on D is captured while the chains shift. (A D pin fed only from a
+# reset pin, such as a reset pipeline flop's, then has an arrival but no check.)
 set free_pins {}
 if {$mode eq "shift"} {
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
     dict set free_pins [get_full_name $gate]/SE 1
+  }
+  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
+    dict set free_pins [get_full_name $flop]/D 1
   }
 }
 sta::redirect_string_begin
