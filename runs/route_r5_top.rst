@@ -249,12 +249,65 @@ seen in place and no mismatch (524 s), and the routed tile's 8 chains
 passed too. The Vt report, the floorplan check, the four-state reset
 simulation and the three self-tests passed.
 
+Whole sign-off run in make signoff
+----------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on commit c66c9ce, with the flat-timing
+change of commit d82fde7 (scan flops' D pins left out of the shift-mode
+unconstrained count), ran end to end on the cached build: every stage was
+up to date, and scripts/signoff.sh ran the tile's and the top's sign-off
+runs side by side with the own checks, then flat timing. It ended with 9
+steps passed and 2 failed (top-signoff, flat-timing).
+
+- Tile: SIGNOFF PASS, 27 passed (1,600 s).
+- Top: SIGNOFF FAIL, 23 passed (4,414 s; drc alone 4,394 s into the run,
+  208 windows on 8 jobs)::
+
+     OPEN  electrical   4 of 13 items passed
+     OPEN  slack        40 of 42 items passed
+     OPEN  clocks       14 of 16 items passed
+     OPEN  ir           0 of 2 items passed
+     OPEN  drc          3 of 5 items passed
+             fail rule/M6.W.3: 6 of 'M6 vertical width may not be an even integer
+               multiple of its minimum width' at (198.75, 115.79) ... and 3 more
+             fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer
+               multiple of its minimum width' at (189.46, 123.38), (189.46, 123.63)
+             note: the deck ran on 208 of the die's 1040 windows
+     OPEN  levels       0 of 1 items passed
+             fail mvu_tile: no run of its own has judged this GDS
+     FAIL  record       0 of 1 items passed
+             fail pending/*: nothing fails under the pending row mvu_top:record
+
+  electrical, slack, clocks and ir repeat the misses above. drc is new:
+  the deck refuses a line end whose width is an even multiple of the
+  layer's minimum, and the clock trunk's non-default rule (clock_tree.tcl)
+  draws M6 and M7 at twice the minimum (64 nm), so the trunk's line ends
+  near the die centre fail. The other deck rules that the run judged
+  passed. levels failed because the two runs went side by side: the tile's
+  run had not written its verdict when the top's run looked, and the same
+  check alone (``--only levels``, after the tile's run) passed;
+  scripts/signoff.sh now runs the tile's sign-off first. The record row
+  was removed, since the run finished.
+- Own checks: scan shift of the tile (8 chains) and the top (40 chains),
+  Vt report, floorplan check, four-state reset simulation and the three
+  self-tests passed. Flat timing failed on the hold path alone::
+
+     Mode    Corner    Setup ps   Hold ps  Unconstrained   Unannotated
+     func    slow           7.0       6.5              0             0  pass
+     func    fast         270.4      -0.9              0             0  FAIL
+     shift   slow         509.6       6.5              0             0  pass
+     shift   fast         937.6      -0.9              0             0  FAIL
+
+  The shift-mode endpoint u_sequencer.tile_reset_n[0]/D is no longer
+  counted: synthesis merged the four tile reset flops into it, its D comes
+  only from core_rst_n through the reset bypass, and with SE held at 1 the
+  scan flop captures SI, so the D pin has an arrival and no check.
+
 What is left
 ------------
 
-The top's whole sign-off run needs drc to finish, about 80 minutes on 8
-jobs on its own. The misses above want an ECO stage on the routed top:
+The misses above want an ECO stage on the routed top:
 buffers on the scan_mode nets and the two flop outputs with scan_mode free
 for repair_design, the 0.9-ps hold path, and the clock slew at the
-u_loop.g_stage[2] leaves; and a stronger grid or more source points at the
-cell memory for the IR drop.
+u_loop.g_stage[2] leaves, the trunk's width, and a stronger grid or more
+source points at the cell memory for the IR drop.

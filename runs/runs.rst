@@ -146,6 +146,16 @@ router's count. A dash means that the stage was not reached.
      - --
      - not read (88 of 208 windows)
      - open: electrical (77 slew pins), slack, clocks (18 pins), ir (3.23%)
+   * - route_r5_top
+     - c66c9ce, d82fde7
+     - mvu_top
+     - sign-off (make signoff, whole)
+     - 0
+     - 0
+     - -0.9 (1 endpoint)
+     - --
+     - 8 (M6.W.3 6, M7.W.3 2) in 208 of 1,040 windows
+     - SIGNOFF FAIL: open electrical, slack, clocks, ir, drc, levels; failed record (stale row)
 
 Records:
 
@@ -161,4 +171,5 @@ Records:
   and padding, through global route.
 - route_r5_top.rst: the top's scan chains ordered along the clock tree,
   global route, detailed route, GDS, the first sign-off run of the routed
-  top (stopped in drc) and the shared balance pad experiment.
+  top (stopped in drc), the shared balance pad experiment and the whole
+  make signoff run.

@@ -7,8 +7,8 @@
 # four-state reset simulation. Every step runs even after a failure, and the
 # last line counts them. `make signoff` builds both levels first.
 #
-# Three lanes run side by side: the tile's sign-off (4 jobs), the top's
-# sign-off (8 jobs), and the own checks one after another. Flat timing reads
+# Two lanes run side by side: the tile's sign-off (8 jobs) and then the
+# top's (12 jobs), and the own checks one after another. Flat timing reads
 # both sign-off runs' netlists and parasitics, so it runs after them. Each
 # step writes build/owncheck/logs/STEP.log and STEP.rc; the logs are printed
 # in order at the end, and a step without a status of 0 counts as failed.
@@ -57,9 +57,14 @@ own_checks() {
   run_step fourstate tests/fourstate.sh
 }
 
-# Sign-off command on both levels, and the own checks, side by side
-run_step tile-signoff signoff run signoff/mvu_tile.toml -j 4 "${record[@]}" &
-run_step top-signoff signoff run signoff/mvu_top.toml -j 8 "${record[@]}" &
+# Sign-off command on the tile, then on the top, beside the own checks. The
+# top's run comes second because its levels check needs the tile's verdict
+# on the same GDS: run side by side, the top's run found none.
+signoff_runs() {
+  run_step tile-signoff signoff run signoff/mvu_tile.toml -j 8 "${record[@]}"
+  run_step top-signoff signoff run signoff/mvu_top.toml -j 12 "${record[@]}"
+}
+signoff_runs &
 own_checks &
 wait
 

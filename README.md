@@ -24,15 +24,15 @@ edge and the clock pin at the southwest corner.
 
 The design is not signed off. The tile is routed to GDS and passes
 `signoff run signoff/mvu_tile.toml` (SIGNOFF PASS, run route_r5, passed
-again in `make signoff` on commit 48ce9c8). The top is routed to GDS (run
+again in `make signoff` on commit c66c9ce). The top is routed to GDS (run
 route_r5_top, flow files unchanged since commit 37d2e5c): detailed routing
 ended with no violation after nine passes and 4 h 28 min on 13 threads,
 the flow's final report gives setup +7.0 ps, hold -0.9 ps, 492 ps of
 insertion and 72 ps of skew, and the hand-off views of both levels were
-written (`make handoff`). The first whole sign-off run of the routed top,
-in `make signoff` on commit 48ce9c8, read every check but drc, which was
-at 88 of its 208 windows when it was stopped to land this state, so
-there is no top verdict yet. Its misses are real in four checks, each in signoff/pending:
+written (`make handoff`). `SIGNOFF_RECORD=1 make signoff` ran end to end
+on commit c66c9ce with the flat-timing change of d82fde7 (runs/route_r5_top.rst):
+the top's whole sign-off run gives SIGNOFF FAIL, 23 checks passed, and
+its misses are in signoff/pending:
 
 - electrical: 77 pins over the 320-ps slew limit, mostly on a NAND2x1 of
   scan_mode with 48 loads across the spine, which the
@@ -40,23 +40,23 @@ there is no top verdict yet. Its misses are real in four checks, each in signoff
 - slack: one hold path at the fast corner misses by 0.9 ps;
 - clocks: 18 clock pins at 88 ps of slew against 60 ps at TT;
 - ir: 3.23% static drop on VDD and 2.86% on VSS against 2.5%, worst at the
-  cell memory in the spine.
+  cell memory in the spine;
+- drc: 8 markers of M6.W.3 and M7.W.3 at line ends of the clock trunk,
+  whose non-default rule draws M6 and M7 at twice the minimum width, an
+  even multiple that the deck refuses;
+- levels: the top's run found no verdict of the tile's run, because
+  make signoff ran the two side by side; alone it passes, and
+  scripts/signoff.sh now runs the tile first.
 
-Each other check that the run read failed at most on one item, a row of
-signoff/pending that the routed top had made stale ("nothing fails under
-the pending row"); those rows are removed. drc, and whatever follows it,
-was not read. The scan shift simulation flushes all 40 chains of the routed top
-and the 8 of the routed tile, and the Vt report finds no SLVT cell at
-either level. Flat timing of the routed top with the four tiles
-(scripts/flat_timing.py, run on its own beside the sign-off runs) gives
-setup +7.0 ps at the slow corner and the same -0.9-ps hold path at the fast
-corner, and counts one unconstrained endpoint in the shift mode
-(u_sequencer.tile_reset_n[0], probably reached from core_rst_n through
-the reset bypass, which shift.sdc bounds only by a maximum delay; not
-confirmed), so it fails; insertion and
-skew over all 16,016 core_clk sinks, tiles included, are 492.3 ps and
-94.0 ps, within 595 and 100 ps. `make signoff` had not reached its own flat
-timing step, which follows the top's sign-off run, when it was stopped.
+The record check failed only on the stale pending row for the unfinished
+run, which is removed. The scan shift simulation flushes all 40 chains of
+the routed top and the 8 of the routed tile, and the Vt report finds no
+SLVT cell at either level. Flat timing of the routed top with the four
+tiles (scripts/flat_timing.py, inside make signoff) gives setup +7.0 ps at
+the slow corner and the same -0.9-ps hold path at the fast corner, so it
+fails; no endpoint is unconstrained in either mode; insertion and skew
+over all 16,016 core_clk sinks, tiles included, are 492.3 ps and 94.0 ps,
+within 595 and 100 ps.
 
 RTL freeze is declared at commit f4e909a, the last commit that changed
 rtl/. None of the misses above calls for an RTL change: they are repair,
@@ -123,9 +123,10 @@ build/. scripts/signoff.sh runs the signoff command on both levels and the
 project's own checks: the scan shift simulation through every chain, flat
 timing with insertion delay and skew over every sink, the Vt report, the
 floorplan check, the four-state reset simulation and each check's
-self-test. The two sign-off runs and the own checks run side by side (4, 8
-and 1 jobs); flat timing follows, since it reads both runs' netlists and
-parasitics. Each step's log is in build/owncheck/logs. With SIGNOFF_RECORD=1 the sign-off runs write their figures to
+self-test. The tile's sign-off run (8 jobs) and then the top's (12 jobs)
+run beside the own checks; the top's comes second because its levels
+check needs the tile's verdict. Flat timing follows, since it reads both
+runs' netlists and parasitics. Each step's log is in build/owncheck/logs. With SIGNOFF_RECORD=1 the sign-off runs write their figures to
 runs/signoff.csv. The SDC files source the signoff command's sdc.tcl, which
 an integrator needs beside them.
 
