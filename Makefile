@@ -26,7 +26,7 @@ help:
 	@echo "make tile-check       floorplan and scan targets of the placed tile"
 	@echo "make floorplan-check  the same for the tile, and for the top once it is placed"
 	@echo "make floorplan-check-selftest  the floorplan check on damaged copies"
-	@echo "make top-abstract     LEF and slow, typical and fast Liberty of the routed top"
+	@echo "make top-abstract     LEF and slow, typical and fast Liberty of the routed top after its ECO"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "make signoff          both levels to GDS, the signoff command and the project's own checks"
 
@@ -188,12 +188,13 @@ floorplan-check-selftest: tile-place
 
 -include $(PROJECT_ROOT)/flow/mvu_top/top.mk
 
-# Top abstract, for the chip: one session for each corner, from the routed top
+# Top abstract, for the chip: one session for each corner, from the routed
+# top after its ECO
 
 .PHONY: top-abstract do-top-abstract
 
-top-abstract: top-final
-	@$(STAMP) --name top-abstract --stamp $(TOP)/abstract.stamp --after $(TOP)/final.stamp \
+top-abstract: top-eco
+	@$(STAMP) --name top-abstract --stamp $(TOP)/abstract.stamp --after $(TOP)/eco.stamp \
 	  --files $(TOP_SETTINGS) $(PROJECT_ROOT)/flow/common/abstract.tcl \
 	  --outputs $(TOP)/abstract/mvu_top.lef $(TOP)/abstract/mvu_top_slow.lib $(TOP)/abstract/mvu_top_typical.lib \
 	  $(TOP)/abstract/mvu_top_fast.lib \
@@ -201,7 +202,7 @@ top-abstract: top-final
 
 do-top-abstract:
 	for corner in slow typical fast; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(TOP_ECO_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 	    ABSTRACT_DIR=$(TOP)/abstract ABSTRACT_SDC=$(TOP_FLOW)/func.sdc \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
@@ -216,6 +217,7 @@ handoff: tile-abstract top-abstract
 	rm -rf $(HANDOFF)
 	for level in mvu_tile mvu_top; do \
 	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
+	  [ $$level = mvu_top ] && results=$(TOP_ECO_RESULTS); \
 	  mkdir -p $(HANDOFF)/$$level || exit 1; \
 	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
@@ -230,5 +232,5 @@ handoff: tile-abstract top-abstract
 	done
 	ls -l $(HANDOFF)/*
 
-signoff: tile-abstract top-final
+signoff: tile-abstract top-eco
 	$(PROJECT_ROOT)/scripts/signoff.sh

@@ -156,6 +156,16 @@ router's count. A dash means that the stage was not reached.
      - --
      - 8 (M6.W.3 6, M7.W.3 2) in 208 of 1,040 windows
      - SIGNOFF FAIL: open electrical, slack, clocks, ir, drc, levels; failed record (stale row)
+   * - eco_r5_top
+     - this commit
+     - mvu_top
+     - ECO, detailed route, not finished
+     - --
+     - --
+     - +5.0 against a 5-ps margin (resizer, before routing)
+     - --
+     - 729 after the second pass (1,365 after the first)
+     - 62 cells changed, 105 nets routed again, M8/M9 straps added
 
 Records:
 
@@ -173,3 +183,5 @@ Records:
   global route, detailed route, GDS, the first sign-off run of the routed
   top (stopped in drc), the shared balance pad experiment and the whole
   make signoff run.
+- eco_r5_top.rst: the ECO stage on the routed top, its supply strap
+  estimate and its runs.

@@ -34,7 +34,7 @@ run_step() {
 }
 
 tile_results=build/mvu_tile/results/asap7/mvu_tile/base
-top_results=build/mvu_top/results/asap7/mvu_top/base
+top_results=build/mvu_top/results/asap7/mvu_top/eco
 
 # With SIGNOFF_RECORD=1 the figures go to runs/signoff.csv.
 record=()

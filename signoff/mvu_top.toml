@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/mvu_top/results/asap7/mvu_top/base/1_2_yosys.v"
-odb = "build/mvu_top/results/asap7/mvu_top/base/6_final.odb"
-gds = "build/mvu_top/results/asap7/mvu_top/base/6_final.gds"
+odb = "build/mvu_top/results/asap7/mvu_top/eco/6_final.odb"
+gds = "build/mvu_top/results/asap7/mvu_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

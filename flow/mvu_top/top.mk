@@ -16,6 +16,7 @@ TOP_SETTINGS := $(TOP_CONFIG) $(TOP_FLOW)/func.sdc $(TOP_FLOW)/flow.sdc
 .PHONY: top-help top-synth top-floorplan top-place top-early top-early-placed
 .PHONY: do-top-synth do-top-floorplan do-top-place
 .PHONY: top-cts top-grt top-route top-final do-top-cts do-top-grt do-top-route do-top-final top-bumps
+.PHONY: top-eco do-top-eco
 
 top-help:
 	@echo "make top-synth        synthesize mvu_top, tiles as black boxes"
@@ -27,7 +28,8 @@ top-help:
 	@echo "make top-grt          global route and repair"
 	@echo "make top-route        detailed route and fill cells"
 	@echo "make top-final        final report with extracted parasitics, and GDS"
-	@echo "make top-bumps        bump source patches for sign-off, from the floorplan's grid"
+	@echo "make top-eco          ECO on the routed top, its final report and GDS (variant eco)"
+	@echo "make top-bumps        bump source patches for sign-off, from the grid after the ECO"
 
 top-synth: libs
 	@mkdir -p $(TOP)
@@ -129,7 +131,36 @@ do-top-final:
 	cat $(TOP)/reports/asap7/mvu_top/base/6_final_clock_tree.txt $(TOP)/reports/asap7/mvu_top/base/6_final_timing.txt
 
 # Sign-off's bump sources follow the M9 straps, so write them again after
-# any change to the outline or the grid, and commit the file
-top-bumps: top-floorplan
-	$(OPENROAD) -python -exit $(TOP_FLOW)/bumps.py --odb $(TOP_RESULTS)/2_floorplan.odb \
+# any change to the outline or the grid, and commit the file. They are read
+# from the top after its ECO, which adds M9 straps.
+top-bumps: top-eco
+	$(OPENROAD) -python -exit $(TOP_FLOW)/bumps.py --odb $(TOP_ECO_RESULTS)/6_final.odb \
 	  --out $(TOP_FLOW)/bumps.toml
+
+# ECO on the routed top (eco.tcl): clock slew, slew and capacitance with
+# scan_mode free, hold, and extra M8 supply straps, routed again only where
+# they changed. It writes 6_1_fill.odb of the "eco" variant; the final
+# report and the GDS of that variant follow, and every later step reads it.
+TOP_ECO_RESULTS := $(TOP)/results/asap7/mvu_top/eco
+TOP_ECO_THREADS := 12
+TOP_ECO_SETTINGS := ECO_BASE_DIR=$(TOP_RESULTS) ECO_CLOCK_SLEW_PS=50 ECO_HOLD_MARGIN_PS=5 \
+  ECO_SLEW_MARGIN_PCT=10 ECO_ROUTE_END_ITER=30
+
+top-eco: top-final
+	@$(STAMP) --name top-eco --stamp $(TOP)/eco.stamp --after $(TOP)/final.stamp \
+	  --files $(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_clock_nets.tcl $(TOP_FLOW)/eco_power.tcl \
+	    $(TOP_FLOW)/pre_final_report.tcl $(TOP_FLOW)/post_final_report.tcl $(TOP_FLOW)/clock_report.tcl \
+	  --setting "TOP_ECO_THREADS=$(TOP_ECO_THREADS) $(TOP_ECO_SETTINGS)" \
+	  --outputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.spef \
+	  -- $(MAKE) --no-print-directory do-top-eco
+
+do-top-eco:
+	rm -rf $(TOP_ECO_RESULTS) $(TOP)/logs/asap7/mvu_top/eco $(TOP)/reports/asap7/mvu_top/eco
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco CORNERS=typical $(TOP_ECO_SETTINGS) \
+	  run RUN_SCRIPT=$(TOP_FLOW)/eco_clock_nets.tcl RUN_LOG_NAME_STEM=6_0_eco_clock_nets
+	$(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS) CORNERS="slow fast typical" \
+	  $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cat $(TOP)/reports/asap7/mvu_top/eco/6_final_clock_tree.txt $(TOP)/reports/asap7/mvu_top/eco/6_final_timing.txt

@@ -46,7 +46,7 @@ its misses are in signoff/pending:
   even multiple that the deck refuses;
 - levels: the top's run found no verdict of the tile's run, because
   make signoff ran the two side by side; alone it passes, and
-  scripts/signoff.sh now runs the tile first.
+  scripts/signoff.sh now runs the tile first, so its row is removed.
 
 The record check failed only on the stale pending row for the unfinished
 run, which is removed. The scan shift simulation flushes all 40 chains of
@@ -57,6 +57,20 @@ the slow corner and the same -0.9-ps hold path at the fast corner, so it
 fails; no endpoint is unconstrained in either mode; insertion and skew
 over all 16,016 core_clk sinks, tiles included, are 492.3 ps and 94.0 ps,
 within 595 and 100 ps.
+
+A scripted ECO stage on the routed top, `make top-eco` (run eco_r5_top,
+runs/eco_r5_top.rst), answers the first five: it splits the 4 leaf clock
+nets over 50 ps at TT, buffers the slew misses with scan_mode free (38
+buffers), repairs hold with a 5-ps margin (15 buffers), adds a second M8
+and M9 strap of each supply between two of the grid's (which lowered the
+drop at the cell memory by 40% in an own estimate), and widens the clock
+trunk's rule to three times the minimum, then routes again only what
+changed. From it on, the top's sign-off configuration, abstract, hand-off
+and own checks read the ECO's variant. Its first run had not finished
+detailed routing when this was written (729 violations after the second
+pass, the passes slow near the die centre as in the top's first route),
+so none of these misses is shown repaired yet, and the figures below are
+those of route_r5_top.
 
 RTL freeze is declared at commit f4e909a, the last commit that changed
 rtl/. None of the misses above calls for an RTL change: they are repair,
@@ -115,6 +129,8 @@ sign-off. Only SIGNOFF PASS from `signoff run` counts as signed off.
     make tile-final            # tile: synthesis to GDS
     make tile-abstract         # tile LEF and slow, typical and fast Liberty for the top
     make top-final             # top: synthesis to GDS on the tile's views
+    make top-eco               # top: ECO on the routed top, final report and GDS
+    make top-bumps             # bump points for sign-off, from the top after its ECO
     make handoff               # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make signoff               # both levels to GDS, then scripts/signoff.sh
 
