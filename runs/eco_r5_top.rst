@@ -97,8 +97,13 @@ Runs of the stage
 2. Stopped in the first pass of detailed routing (50% done, 739
    violations) to add the trunk width, once sign-off's drc had read all
    its windows.
-3. The run that this record follows, on 12 threads. The first pass of
-   detailed routing took about 40 minutes and left 1,365 violations, the
-   second 729. The passes are slow in the same windows near the die
-   centre that slowed the top's first route, and a worker there grew to
-   about 20 GB.
+3. On 12 threads. The first pass of detailed routing took about 40
+   minutes and left 1,365 violations, the second 729 (about 35 minutes).
+   The passes were slow in the same windows near the die centre that
+   slowed the top's first route, and the router grew to about 24 GB. At
+   the start of the third pass the router stopped with DRT-1231: pin
+   u_output_if.g_entry[8].entry[47]/D had no access point, on a net that
+   the ECO had not touched, as the closing guide warns. The stage now
+   catches DRT-1231, finds the pin in its log, takes the wires off that
+   pin's net and routes again (at most 4 attempts).
+4. The same with that handling, started at once on 12 threads.

@@ -157,7 +157,7 @@ router's count. A dash means that the stage was not reached.
      - 8 (M6.W.3 6, M7.W.3 2) in 208 of 1,040 windows
      - SIGNOFF FAIL: open electrical, slack, clocks, ir, drc, levels; failed record (stale row)
    * - eco_r5_top
-     - this commit
+     - 95df86a
      - mvu_top
      - ECO, detailed route, not finished
      - --

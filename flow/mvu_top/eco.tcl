@@ -19,7 +19,8 @@
 #      a line end of an even multiple of it. The rule's width becomes three
 #      times the minimum on those layers, and the trunk nets are routed again.
 # Unchanged cells stay where they are. New and resized cells are legalized,
-# the nets on their pins lose their wires and are routed again, antennas
+# the nets on their pins lose their wires and are routed again (again after
+# DRT-1231, see eco::route), antennas
 # are checked, fill cells go back, and the result is written as
 # 6_1_fill.odb of the ECO variant, which the final report then reads.
 
@@ -162,6 +163,46 @@ proc eco::place_at_centre {inst points} {
   $inst setPlacementStatus PLACED
 }
 
+# Detailed routing, again after DRT-1231. On a routed database the router
+# can stop with a pin that has no access point, on a net that the ECO did
+# not touch, whose own wires block the pin. The error names the pin only in
+# the log (ECO_LOG), so the net is found there, loses its wires, and
+# routing starts again; at most ECO_ROUTE_ATTEMPTS times in all.
+proc eco::route {arguments} {
+  set log $::env(ECO_LOG)
+  set block [eco::block]
+  for {set attempt 1} {1} {incr attempt} {
+    set start [file size $log]
+    if { ![catch { detailed_route {*}$arguments } message] } {
+      return
+    }
+    if { $message ne "DRT-1231" || $attempt >= $::env(ECO_ROUTE_ATTEMPTS) } {
+      error "eco: detailed routing stopped in attempt $attempt: $message"
+    }
+    after 2000
+    set source [open $log]
+    seek $source $start
+    set text [read $source]
+    close $source
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    if { [llength $pins] == 0 } {
+      error "eco: DRT-1231 in attempt $attempt, but $log names no pin after byte $start"
+    }
+    foreach {- pin} $pins {
+      set cut [string last "/" $pin]
+      set inst [$block findInst [string range $pin 0 [expr { $cut - 1 }]]]
+      if { $inst eq "NULL" } {
+        error "eco: DRT-1231 names $pin, whose instance is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr { $cut + 1 }] end]] getNet]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 9417 "eco: DRT-1231 on $pin in attempt $attempt: net [$net getName] loses its wires"
+    }
+  }
+}
+
 # Read the routed top and its extracted parasitics
 log_cmd read_db $eco::base/6_final.odb
 # The constraints that the final report read, with their reference pins
@@ -292,11 +333,11 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
-log_cmd detailed_route {*}$route_args
+eco::route $route_args
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
   repair_antennas
-  detailed_route {*}$route_args
+  eco::route $route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -144,7 +144,8 @@ top-bumps: top-eco
 TOP_ECO_RESULTS := $(TOP)/results/asap7/mvu_top/eco
 TOP_ECO_THREADS := 12
 TOP_ECO_SETTINGS := ECO_BASE_DIR=$(TOP_RESULTS) ECO_CLOCK_SLEW_PS=50 ECO_HOLD_MARGIN_PS=5 \
-  ECO_SLEW_MARGIN_PCT=10 ECO_ROUTE_END_ITER=30
+  ECO_SLEW_MARGIN_PCT=10 ECO_ROUTE_END_ITER=30 ECO_ROUTE_ATTEMPTS=4 \
+  ECO_LOG=$(TOP)/logs/asap7/mvu_top/eco/6_0_eco.log
 
 top-eco: top-final
 	@$(STAMP) --name top-eco --stamp $(TOP)/eco.stamp --after $(TOP)/final.stamp \
