@@ -106,4 +106,21 @@ Runs of the stage
    the ECO had not touched, as the closing guide warns. The stage now
    catches DRT-1231, finds the pin in its log, takes the wires off that
    pin's net and routes again (at most 4 attempts).
-4. The same with that handling, started at once on 12 threads.
+4. The same with that handling (commit 5fff505), on 12 threads. It
+   repeated run 3 exactly (1,365 and 729 violations, then DRT-1231 on the
+   same pin at the start of the third pass). The stage took the wires off
+   that pin's net (net5518) and routed again; the second attempt's first
+   pass was at 80% with 1,827 violations when the run was stopped, 2 h 9
+   min after it began, to land this state. No result of the stage exists
+   yet.
+
+What is left
+------------
+
+The router works through every window of the top for any change, so an
+ECO costs about what the top's first route cost: 35 to 40 minutes a pass
+on 12 threads, with the slow windows near the die centre. The stage needs
+about 3 to 4 hours and then its final report and GDS, before sign-off can
+read it. The congestion near the centre that makes each pass slow is the
+register file's entry gates and their balance pads (route_r5_top.rst),
+which the shared pads would ease at the next rebuild of the tree.

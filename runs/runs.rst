@@ -159,12 +159,12 @@ router's count. A dash means that the stage was not reached.
    * - eco_r5_top
      - 95df86a
      - mvu_top
-     - ECO, detailed route, not finished
+     - ECO, detailed route, stopped
      - --
      - --
      - +5.0 against a 5-ps margin (resizer, before routing)
      - --
-     - 729 after the second pass (1,365 after the first)
+     - 729 after the second pass (1,365 after the first); DRT-1231, routed again, stopped
      - 62 cells changed, 105 nets routed again, M8/M9 straps added
 
 Records:

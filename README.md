@@ -66,11 +66,17 @@ and M9 strap of each supply between two of the grid's (which lowered the
 drop at the cell memory by 40% in an own estimate), and widens the clock
 trunk's rule to three times the minimum, then routes again only what
 changed. From it on, the top's sign-off configuration, abstract, hand-off
-and own checks read the ECO's variant. Its first run had not finished
-detailed routing when this was written (729 violations after the second
-pass, the passes slow near the die centre as in the top's first route),
-so none of these misses is shown repaired yet, and the figures below are
-those of route_r5_top.
+and own checks read the ECO's variant. The stage has not finished yet,
+so none of these misses is shown repaired, and the figures below are
+those of route_r5_top. On this top the router, given the few changed nets,
+still works through every window at the cost of a full route: its passes
+took 35 to 40 minutes on 12 threads, slow in the same windows near the die
+centre as the top's first route (1,365 violations after the first pass,
+729 after the second). At the start of the third it stopped with DRT-1231
+on a pin that the ECO had not touched; the stage now takes the wires off
+that pin's net and routes again, and did so once (runs/eco_r5_top.rst).
+The run was stopped in that second attempt (80% of its first pass, 1,827
+violations) to land this state.
 
 RTL freeze is declared at commit f4e909a, the last commit that changed
 rtl/. None of the misses above calls for an RTL change: they are repair,
