@@ -761,8 +761,8 @@ The densities use the estimated tile core (18,520 um2) and die (393 x 252
 um). At 0.70 V the memories alone draw about 184 mA, 43 mA of it in each
 tile.
 
-Bumps and grid
-~~~~~~~~~~~~~~
+Power grid
+~~~~~~~~~~
 
 The engine is fed from flip-chip bumps on a 35-um checkerboard, VDD and VSS
 alternating, so each rail's bumps are 35 x 1.41 = 49.5 um apart, about
@@ -777,8 +777,47 @@ Tile   M1 and M2 rails, M5 and M6 straps, supply pins on M6; memory supply pins 
        joined to the M5 straps
 Top    rails and M5 and M6 straps in the spine and channels, M7 straps across the whole
        die joined to the tiles' M6 pins, M8 and M9 straps for power only, M9 fed at
-       the bumps
+       the bumps; each memory has its own M5, M6 and M7 straps up to M8
 =====  =============================================================================
+
+The top's grid carries the tiles' current as well as its own. Sign-off
+counts each tile at the power of the tile's own run, which adds the IR power
+above to every memory's Liberty power: 60.7 mW a tile (run route_r5), and
+about 269 mW for the engine. At 0.70 V that is 384 mA, or 3.8 A/mm2 over
+the die, and 87 mA enters each tile through its M6 pins.
+
+Most of the top's drop is in M8 and M9, which spread each bump's current
+over the die. A strap of width w at pitch p for its rail collects a band p
+wide, so with current density J and bumps a distance L apart along it, the
+drop at its middle is about 0.401 ohm/sq x J x (p/w) x L^2 / 8. M9's 0.401
+ohm/sq makes the ratio p/w the quantity to choose. At J = 3.8 A/mm2 and
+L = 70 um (the next bump of the rail in the same column), the first grid's
+p/w = 11 gives 10 mV on M9 alone, more than half the top's 17.5 mV. M8 and
+M9 are therefore drawn at 1.8 um on a 6.0-um pitch for each pair (p/w =
+3.3), close to the layers' 2.0-um maximum width and 1.0-um spacing, which
+brings that term to 3 mV. They carry no signal, so they can be this dense.
+
+The flow's estimate of sign-off's ir check (flow/mvu_top/ir_check.tcl, with
+sign-off's resistances, sources and power) gives these drops on the placed
+top:
+
+======================  =====  ===========  ===========  ==========================
+M8 and M9 straps        p/w    VDD          VSS          Database
+======================  =====  ===========  ===========  ==========================
+1.6 um, 17.6-um pitch   11     4.98%        4.50%        routed top of route_r5_top
+1.6 um, 8.8-um pitch    5.5    2.62%        2.53%        placed top of route_r6_top
+1.8 um, 6.0-um pitch    3.3    1.92%        1.84%        placed top of route_r6_top
+======================  =====  ===========  ===========  ==========================
+
+The worst point is inside a tile in every case. Sign-off's run of
+route_r5_top read 3.23% at the cell memory because it counted the tiles at
+no power at all, since the tile's own run had not finished.
+
+A memory draws up to 7 mW (the cell memory, a 64 x 64 register file) from an
+8.4-um footprint. Its own grid gives it M5 straps every 1.08 um, M6 every
+2.7 um and M7 every 2.72 um, so that its current reaches M8 over several
+straps of each layer rather than over the die grid's single M5 and M7
+strap across it.
 
 Scan
 ----

@@ -21,8 +21,10 @@ set core_x0 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 set m7_pitch 10.8
 set m7_offset [expr {fmod($::env(CLOCK_TRUNK_X) - $core_x0 + 2.0, $m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 17.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 17.6 -offset 4.0
+# Set M8 and M9, which carry power only, at the width and pitch that the
+# specification derives for the tiles' current (Power grid)
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -39,7 +41,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mvu_tile -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# Memories: M5 straps to the memories' M4 supply pins
+# Memories: a grid of their own from their M4 supply pins up to M8, so
+# that a memory's current reaches M8 over several M5, M6 and M7 straps
+# rather than the die grid's one M5 and one M7 strap across an 8.4-um
+# memory (Power grid in the specification)
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64} -halo {2.16 0.54 2.16 0.54}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.544 -pitch 2.72 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M7 M8}
