@@ -211,26 +211,19 @@ do-top-abstract:
 
 HANDOFF := $(BUILD)/handoff
 
+# RUN names the run in the hand-off manifest (default: git describe). Keep
+# it out of the sub-makes and the tile's stamps, which count every setting
+# given on the command line and would rebuild the tile for a new name.
+MAKEOVERRIDES := $(filter-out RUN=%,$(MAKEOVERRIDES))
+unexport RUN
+
 .PHONY: handoff signoff
 
+# The views are copied from the runs that sign-off and flat timing judged.
+# scripts/handoff.py fails on a missing view, or on reports made on another
+# layout, so run make signoff before it.
 handoff: tile-abstract top-abstract
-	rm -rf $(HANDOFF)
-	for level in mvu_tile mvu_top; do \
-	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
-	  [ $$level = mvu_top ] && results=$(TOP_ECO_RESULTS); \
-	  mkdir -p $(HANDOFF)/$$level || exit 1; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/$$level/ || exit 1; \
-	  for corner in slow typical fast; do \
-	    cp $(BUILD)/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
-	  done; \
-	  for mode in func shift; do \
-	    cp $(PROJECT_ROOT)/flow/$$level/$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc || exit 1; \
-	  done; \
-	done
-	ls -l $(HANDOFF)/*
+	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff.py --out $(HANDOFF) $(if $(RUN),--run $(RUN))
 
 signoff: tile-abstract top-eco
 	$(PROJECT_ROOT)/scripts/signoff.sh

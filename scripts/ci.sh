@@ -2,9 +2,10 @@
 # Continuous integration checks
 #
 # Runs the function checks, the tile through placement with its gate and
-# early sign-off, the floorplan and scan target check, the four-state reset
-# simulation, and the top's synthesis with its early sign-off. Every step
-# runs even after a failure, and the last line counts them.
+# early sign-off, the library set check, the floorplan and scan target
+# check, the four-state reset simulation, and the top's synthesis with its
+# early sign-off. Every step runs even after a failure, and the last line
+# counts them.
 set -u
 cd "$(dirname "$0")/.."
 export PROJECT_ROOT=$PWD
@@ -46,6 +47,10 @@ step tile-gate flow/common/gate_checks.sh build/ci/tile_gate.log $tile_results/3
   "$(slow_libs) build/platform/asap7/lib/NLDM/fakeram_256x64.lib" flow/mvu_tile/func.sdc
 step tile-gate-selftest tests/gate_checks_selftest.sh $tile_results/3_3_place_gp.odb
 step tile-early signoff run signoff/mvu_tile.toml -j 8 --early $tile_results/3_place.odb --out build/ci/tile_early
+
+# Library set: no SLVT view in it or in the flow's lists
+step libs-check python3 scripts/check_libs.py
+step libs-selftest tests/check_libs_selftest.sh
 
 # Scan shift and Vt report checks, each on a damaged copy of the placed tile
 step scan-selftest tests/scan_shift_selftest.sh

@@ -36,35 +36,11 @@ def classify(master):
     return ("physical" if physical else "logic", FLAVOURS[suffix.group(1)])
 
 
-def level_report(path):
-    db = odb.dbDatabase.create()
-    odb.read_db(db, str(path))
-    if db.getChip() is None or db.getChip().getBlock() is None:
-        raise ValueError(f"{path} holds no design")
-    block = db.getChip().getBlock()
-    dbu = block.getDbUnitsPerMicron()
-
-    # Count instances and area by group
-    count = defaultdict(int)
-    area = defaultdict(float)
-    masters = defaultdict(set)
-    slvt = []
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        group = classify(master)
-        count[group] += 1
-        area[group] += master.getWidth() * master.getHeight() / dbu / dbu
-        masters[group].add(master.getName())
-        if group[1] == "SLVT":
-            slvt.append(inst.getName())
-    if not count:
-        raise ValueError(f"{path} has no instances")
-
-    name = block.getName()
+def table(count, area):
+    """Rows of the Vt table for one set of counts and areas."""
     logic_count = sum(value for (kind, _), value in count.items() if kind == "logic")
     logic_area = sum(value for (kind, _), value in area.items() if kind == "logic")
-    lines = [f"{name} ({path})", "",
-             f"{'Group':<34}{'Instances':>10}{'Share':>8}{'Area um2':>12}{'Share':>8}"]
+    lines = [f"{'Group':<34}{'Instances':>10}{'Share':>8}{'Area um2':>12}{'Share':>8}"]
 
     # Write the logic split first, every flavour even when empty
     for flavour in FLAVOURS.values():
@@ -77,6 +53,38 @@ def level_report(path):
         group = ("physical", flavour)
         if count[group]:
             lines.append(f"{'Taps, fill and decap, ' + flavour:<34}{count[group]:>10}{'':>8}{area[group]:>12.2f}")
+    return lines
+
+
+def level_report(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(path))
+    if db.getChip() is None or db.getChip().getBlock() is None:
+        raise ValueError(f"{path} holds no design")
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    # Count instances and area by group
+    count = defaultdict(int)
+    area = defaultdict(float)
+    masters = defaultdict(set)
+    blocks = defaultdict(int)
+    slvt = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        group = classify(master)
+        count[group] += 1
+        area[group] += master.getWidth() * master.getHeight() / dbu / dbu
+        masters[group].add(master.getName())
+        if group == ("block", ""):
+            blocks[master.getName()] += 1
+        if group[1] == "SLVT":
+            slvt.append(inst.getName())
+    if not count:
+        raise ValueError(f"{path} has no instances")
+
+    name = block.getName()
+    lines = [f"{name} ({path})", ""] + table(count, area)
     for kind, label in (("memory", "Memories"), ("block", "Hardened blocks")):
         group = (kind, "")
         if count[group]:
@@ -87,7 +95,49 @@ def level_report(path):
     lines.append(f"{name}: SLVT instances {len(slvt)}{' (first ' + slvt[0] + ')' if slvt else ''}, {verdict}")
     lines.append("Taps, fill and decap, memories and hardened blocks are left out of the shares. "
                  "A hardened block's own cells are in its own report.")
-    return lines, not slvt
+    return lines, not slvt, {"name": name, "count": count, "area": area, "blocks": dict(blocks)}
+
+
+def engine_total(top, levels):
+    """Counts and areas of a level with every hardened block in it expanded from its own database."""
+    count = defaultdict(int)
+    area = defaultdict(float)
+    for group, value in top["count"].items():
+        if group[0] != "block":
+            count[group] += value
+            area[group] += top["area"][group]
+    for master, copies in top["blocks"].items():
+        if master not in levels:
+            raise ValueError(f"{top['name']} holds {copies} {master}, and no database of {master} was given")
+        inner_count, inner_area = engine_total(levels[master], levels)
+        for group, value in inner_count.items():
+            count[group] += copies * value
+            area[group] += copies * inner_area[group]
+    return count, area
+
+
+def engine_report(levels):
+    """The engine total for each level that holds hardened blocks."""
+    lines = []
+    clean = True
+    for level in levels.values():
+        if not level["blocks"]:
+            continue
+        parts = " and ".join(f"{copies} x {master}" for master, copies in sorted(level["blocks"].items()))
+        lines += [f"Engine total: {level['name']} with {parts}", ""]
+        try:
+            count, area = engine_total(level, levels)
+        except ValueError as error:
+            lines += [f"engine: {error}, so the total can't be given, FAIL", ""]
+            clean = False
+            continue
+        slvt = count[("logic", "SLVT")] + count[("physical", "SLVT")]
+        memories = count[("memory", "")]
+        lines += table(count, area)
+        lines.append(f"{'Memories':<34}{memories:>10}{'':>8}{area[('memory', '')]:>12.2f}")
+        lines += ["", f"engine: SLVT instances {slvt}, {'FAIL' if slvt else 'pass'}", ""]
+        clean = clean and not slvt
+    return lines, clean
 
 
 def main():
@@ -98,15 +148,24 @@ def main():
 
     report = ["Threshold voltage report", ""]
     passed = True
+    levels = {}
     for path in arguments.databases:
         print(f"vt: reading {path}", flush=True)
         try:
             if not Path(path).is_file():
                 raise ValueError(f"no database {path}")
-            lines, clean = level_report(Path(path))
+            lines, clean, level = level_report(Path(path))
+            levels[level["name"]] = level
         except Exception as error:
             lines, clean = [f"{path}: could not be read: {error}", ""], False
         report += lines + [""]
+        passed = passed and clean
+        print("\n".join(lines), flush=True)
+
+    # Add the engine total, with each hardened block counted once per copy
+    if len(levels) == len(arguments.databases):
+        lines, clean = engine_report(levels)
+        report += lines
         passed = passed and clean
         print("\n".join(lines), flush=True)
 

@@ -4,7 +4,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 db=${1:-build/mvu_tile/results/asap7/mvu_tile/base/3_place.odb}
-work=build/owncheck/vt_selftest
+work=${2:-build/owncheck/vt_selftest}
 slvt_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 failures=0
 rm -rf "$work"
