@@ -201,14 +201,24 @@ foreach entry $clock_tree::memory_pins {
   [[$block findInst $name] findITerm $pin] disconnect
 }
 
-# Draw the trunk and branches at double width and spacing
+# Draw the trunk and branches at three times the minimum width and twice
+# the minimum spacing. The deck refuses M6 and M7 wires whose width is an
+# even multiple of the minimum (M6.W.3, M7.W.3), which twice the width was.
 set tech [ord::get_db_tech]
-set rule {}
+set widths {}
+set spacings {}
 foreach name {M6 M7} {
   set layer [$tech findLayer $name]
-  lappend rule $name [clock_tree::um [expr { 2 * [$layer getWidth] }]]
+  lappend widths $name [clock_tree::um [expr { 3 * [$layer getWidth] }]]
+  lappend spacings $name [clock_tree::um [expr { 2 * [$layer getSpacing] }]]
 }
-create_ndr -name clock_trunk -width $rule -spacing $rule
+foreach {name width} $widths {
+  set multiple [expr { round($width / [clock_tree::um [[$tech findLayer $name] getWidth]]) }]
+  if { $width <= 0.640 && $multiple % 2 == 0 } {
+    utl::error FLW 9325 "clock tree: trunk width $width um on $name is an even multiple of the minimum"
+  }
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net $clock_tree::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -62,6 +62,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 # Placement
 export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
 
@@ -71,7 +72,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(MEMORY_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/mvu_tile_fast.lib $(MEMORY_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/mvu_tile_typical.lib $(MEMORY_LIBS)
-export HOLD_SLACK_MARGIN = 15
+# Hold margin: 15 ps at global route left -0.9 ps after detailed routing
+# (run route_r5_top); sign-off wants +5 ps at the top and in flat timing.
+export HOLD_SLACK_MARGIN = 20
+# Slew and capacitance margins for design repair: the routed top broke the
+# 320-ps limit on two flop outputs that repair on estimated wires had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree: trunk and taps by clock_tree.tcl, balance and repair by
 # post_cts.tcl, which sources TOP_SDC again once the tree is built
@@ -88,6 +95,12 @@ export CLOCK_MEMORY_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_TREE_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_PAD_ROUNDS = 6
+# Clock gates one to a 4.32-um slot (8 rows), leaf sinks within 60 um
+export CLOCK_GATE_PITCH = 4.32
+export CLOCK_LEAF_SPAN_UM = 60
+# Gates on one net within a 10-um square that ask for the same number of
+# balance pads share one chain of pads
+export CLOCK_PAD_SHARE_UM = 10
 
 # The top's registers are balanced to the tiles' internal registers, at the
 # insertion that the tile's slow view gives. Set TILE_INSERTION_PS (ps) only

@@ -4,20 +4,16 @@
 # parasitics), mends what the final report leaves, and routes only what the
 # edits touched:
 #   1. clock slew: a leaf clock net whose register clock pins see more than
-#      ECO_CLOCK_SLEW_PS at the typical corner (found by eco_clock_nets.tcl,
+#      ECO_CLOCK_SLEW_PS at the typical corner (found by clock_slew.tcl,
 #      in a session of that corner alone) is split in two, the far
 #      group of sinks moving to a copy of its leaf buffer, both buffers at
 #      their group's centre and driven from the same parent net;
 #   2. slew, capacitance and fanout: repair_design with scan_mode free, which
 #      the flow holds at 0, so that the scan_mode nets are buffered too;
 #   3. hold: repair_timing -hold with ECO_HOLD_MARGIN_PS at every corner;
-#   4. supply: a second M8 and M9 strap of each supply between two of the
-#      grid's (eco_power.tcl), where the static drop at the memories was
-#      highest;
-#   5. clock trunk: the trunk's non-default rule (clock_tree.tcl) drew M6 and
-#      M7 at twice the minimum width, and the deck's M6.W.3 and M7.W.3 refuse
-#      a line end of an even multiple of it. The rule's width becomes three
-#      times the minimum on those layers, and the trunk nets are routed again.
+# The grid's extra straps and the clock trunk's width, which the first
+# version of this stage added, are now made by the base flow (pdn.tcl,
+# clock_tree.tcl).
 # Unchanged cells stay where they are. New and resized cells are legalized,
 # the nets on their pins lose their wires and are routed again (again after
 # DRT-1231, see eco::route), antennas
@@ -26,14 +22,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(TOP_FLOW_DIR)/eco_power.tcl
+source $::env(TOP_FLOW_DIR)/clock_leaves.tcl
 
 namespace eval eco {
   variable base $::env(ECO_BASE_DIR)
   variable clock_slew_ps $::env(ECO_CLOCK_SLEW_PS)
   variable hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
   variable slew_margin_pct $::env(ECO_SLEW_MARGIN_PCT)
-  variable split_count 0
 }
 
 proc eco::block {} {
@@ -50,13 +45,13 @@ proc eco::drv_count {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [sta::redirect_string_end]
   set count [regexp -all {\(VIOLATED\)} $text]
-  utl::info FLW 9401 "eco: $label: $count slew, capacitance and fanout violations"
+  utl::info FLW 9420 "eco: $label: $count slew, capacitance and fanout violations"
   return $count
 }
 
 proc eco::timing {label} {
   foreach corner $::env(CORNERS) {
-    utl::info FLW 9402 [format "eco: %s: corner %s setup %.1f ps hold %.1f ps" $label $corner \
+    utl::info FLW 9421 [format "eco: %s: corner %s setup %.1f ps hold %.1f ps" $label $corner \
       [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
   }
 }
@@ -70,98 +65,6 @@ proc eco::slow_clock_nets {} {
   return [lsearch -all -inline -not -exact $names ""]
 }
 
-# Split one leaf clock net: sinks sorted along the longer side of their
-# bounding box, cut at the widest gap
-proc eco::split_leaf {name} {
-  set block [eco::block]
-  set net [sta::sta_to_db_net [get_nets $name]]
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    } elseif { [$iterm isInputSignal] } {
-      lappend sinks $iterm
-    }
-  }
-  if { $driver eq "" || [llength $sinks] < 2 } {
-    utl::warn FLW 9403 "eco: clock net $name has no driver or fewer than two sinks; left as it is"
-    return 0
-  }
-  set buffer [$driver getInst]
-  set master [$buffer getMaster]
-  if { ![regexp {^BUF} [$master getName]] } {
-    utl::warn FLW 9404 "eco: clock net $name is driven by [$master getName], not a buffer; left as it is"
-    return 0
-  }
-  set input [[$buffer findITerm A] getNet]
-  set points {}
-  set xs {}
-  set ys {}
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] ok x y
-    if { !$ok } {
-      set box [[$iterm getInst] getBBox]
-      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    }
-    lappend points [list $iterm $x $y]
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  set axis [expr { $width >= $height ? 1 : 2 }]
-  set points [lsort -integer -index $axis $points]
-  set cut 1
-  set widest -1
-  for {set i 1} {$i < [llength $points]} {incr i} {
-    set gap [expr { [lindex $points $i $axis] - [lindex $points [expr { $i - 1 }] $axis] }]
-    if { $gap > $widest } {
-      set widest $gap
-      set cut $i
-    }
-  }
-  set near [lrange $points 0 [expr { $cut - 1 }]]
-  set far [lrange $points $cut end]
-  # The driver keeps the group nearer to it
-  lassign [$driver getAvgXY] ok dx dy
-  set driver_coord [expr { $axis == 1 ? $dx : $dy }]
-  if { abs($driver_coord - [lindex $far 0 $axis]) < abs($driver_coord - [lindex $near end $axis]) } {
-    lassign [list $far $near] near far
-  }
-  set index $eco::split_count
-  incr eco::split_count
-  set copy [odb::dbInst_create $block $master "eco_clock_split_$index"]
-  set output [odb::dbNet_create $block "eco_clock_split_${index}_net"]
-  $output setSigType CLOCK
-  [$copy findITerm A] connect $input
-  [$copy findITerm Y] connect $output
-  foreach point $far {
-    set iterm [lindex $point 0]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  eco::place_at_centre $buffer $near
-  eco::place_at_centre $copy $far
-  utl::info FLW 9405 [format "eco: clock net %s split: %d sinks stay on %s, %d move to %s (gap %.1f um)" \
-    $name [llength $near] [$buffer getName] [llength $far] [$copy getName] [eco::um $widest]]
-  return 1
-}
-
-proc eco::place_at_centre {inst points} {
-  set sx 0
-  set sy 0
-  foreach point $points {
-    set sx [expr { $sx + [lindex $point 1] }]
-    set sy [expr { $sy + [lindex $point 2] }]
-  }
-  set master [$inst getMaster]
-  set x [expr { round($sx / [llength $points] - [$master getWidth] / 2.0) }]
-  set y [expr { round($sy / [llength $points] - [$master getHeight] / 2.0) }]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
 
 # Detailed routing, again after DRT-1231. On a routed database the router
 # can stop with a pin that has no access point, on a net that the ECO did
@@ -242,7 +145,7 @@ log_cmd global_route -start_incremental
 set slow_nets [eco::slow_clock_nets]
 utl::info FLW 9406 "eco: [llength $slow_nets] leaf clock nets over $eco::clock_slew_ps ps at typical"
 foreach name $slow_nets {
-  eco::split_leaf $name
+  clock_leaves::split [sta::sta_to_db_net [get_nets $name]] eco_clock_split
 }
 
 # 2. Slew, capacitance and fanout, scan_mode free
@@ -253,31 +156,6 @@ set_case_analysis 0 [get_ports scan_mode]
 # 3. Hold at every corner
 log_cmd repair_timing -hold -hold_margin $eco::hold_margin_ps \
   -skip_pin_swap -skip_gate_cloning -verbose
-
-# 4. Supply straps on M8 and M9, which carry no signal
-eco::add_power_straps
-
-# 5. Clock trunk width: an odd multiple of the minimum on M6 and M7
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets {}
-if { $trunk_rule eq "NULL" } {
-  utl::error FLW 9413 "eco: no non-default rule clock_trunk"
-}
-foreach name {M6 M7} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  set rule [$trunk_rule getLayerRule $layer]
-  if { $rule eq "NULL" } {
-    utl::error FLW 9416 "eco: clock_trunk has no rule on $name"
-  }
-  $rule setWidth [expr { 3 * [$layer getWidth] }]
-  utl::info FLW 9414 "eco: clock_trunk width on $name now [eco::um [$rule getWidth]] um"
-}
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "clock_trunk" } {
-    lappend trunk_nets $net
-  }
-}
-utl::info FLW 9415 "eco: [llength $trunk_nets] clock trunk nets to route again"
 
 # Legalize only what is new, resized or moved
 set changed {}
@@ -319,26 +197,28 @@ foreach inst $changed {
     }
   }
 }
-foreach net $trunk_nets {
-  dict set nets [$net getName] $net
-}
 dict for {name net} $nets {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 9408 "eco: $moved cells moved by legalization, [dict size $nets] nets routed again, trunk included"
+utl::info FLW 9408 "eco: $moved cells moved by legalization, [dict size $nets] nets routed again"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
-eco::route $route_args
-set rounds 0
-while { [check_antennas] && $rounds < 3 } {
-  repair_antennas
+# Route only if the ECO changed a net; the base route stands otherwise
+if { [dict size $nets] > 0 } {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
   eco::route $route_args
-  incr rounds
+  set rounds 0
+  while { [check_antennas] && $rounds < 3 } {
+    repair_antennas
+    eco::route $route_args
+    incr rounds
+  }
+} else {
+  utl::info FLW 9419 "eco: no net changed, detailed routing skipped"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
@@ -346,17 +226,19 @@ log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-if { $violations > 0 } {
-  utl::warn FLW 9411 "eco: detailed routing left $violations violations"
-} else {
-  utl::info FLW 9412 "eco: detailed routing left no violation"
+if { [dict size $nets] > 0 } {
+  set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  if { $violations > 0 } {
+    utl::warn FLW 9411 "eco: detailed routing left $violations violations"
+  } else {
+    utl::info FLW 9412 "eco: detailed routing left no violation"
+  }
 }
 
 # Summary, on placement parasitics for the new nets; the final report
 # extracts the whole top again
 eco::timing "after, before extraction"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-utl::info FLW 9409 "eco: done: $eco::split_count clock nets split, [llength $changed] cells changed"
+utl::info FLW 9409 "eco: done: $clock_leaves::count clock nets split, [llength $changed] cells changed"

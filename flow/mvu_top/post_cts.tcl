@@ -53,6 +53,29 @@ proc clock_tree::pad_before {inst pin index} {
   return $pad
 }
 
+# Put one pad buffer ahead of several instances' clock inputs, which share
+# a net, at their centre
+proc clock_tree::pad_shared {members index} {
+  lassign [lindex $members 0] first first_pin
+  set input [[$first findITerm $first_pin] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign $member inst pin
+    set box [$inst getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set x [clock_tree::um [expr { round($sum_x / [llength $members]) }]]
+  set y [clock_tree::um [expr { round($sum_y / [llength $members]) }]]
+  set pad [clock_tree::add_buffer $clock_tree::pad_cell "clock_pad_$index" $input $x $y]
+  foreach member $members {
+    lassign $member inst pin
+    clock_tree::move [$inst findITerm $pin] [clock_tree::output_net $pad]
+  }
+  return $pad
+}
+
 proc clock_tree::update {} {
   estimate_parasitics -placement
 }
@@ -94,6 +117,169 @@ dict for {name pins} $memories {
     $name [join $pins " "] [$parent getName]]
 }
 
+# Spread the clock gates that the tree builder left in a knot. It moves
+# each gate to the centre of the registers that the gate drives, so gates
+# whose registers share one region (the register file's 32 entries,
+# interleaved over the same 45 um) land on one spot, with every tree's root
+# buffer beside its gate. Give each gate a slot of its own on a
+# CLOCK_GATE_PITCH grid, the free slot nearest to where it stands, outside
+# the macros, and move its tree's root buffer beside it. The balance pads
+# below then stand at the gates, and detailed placement legalizes all.
+proc clock_tree::gate_slots {gates pitch} {
+  set block [clock_tree::block]
+  set core [$block getCoreArea]
+  set x0 [clock_tree::um [$core xMin]]
+  set y0 [clock_tree::um [$core yMin]]
+  set x1 [clock_tree::um [$core xMax]]
+  set y1 [clock_tree::um [$core yMax]]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend blocked [list [expr { [clock_tree::um [$box xMin]] - 3.0 }] [expr { [clock_tree::um [$box yMin]] - 3.0 }] \
+                            [expr { [clock_tree::um [$box xMax]] + 3.0 }] [expr { [clock_tree::um [$box yMax]] + 3.0 }]]
+    }
+  }
+  set taken [dict create]
+  set moved 0
+  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set box [$gate getBBox]
+    set gx [clock_tree::um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set gy [clock_tree::um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set ci [expr { int(round(($gx - $x0) / $pitch)) }]
+    set cj [expr { int(round(($gy - $y0) / $pitch)) }]
+    set best ""
+    set found -1
+    for {set ring 0} {$ring < 20 && $best eq ""} {incr ring} {
+      set found $ring
+      set best_distance 1e9
+      for {set i [expr { $ci - $ring }]} {$i <= $ci + $ring} {incr i} {
+        for {set j [expr { $cj - $ring }]} {$j <= $cj + $ring} {incr j} {
+          if { max(abs($i - $ci), abs($j - $cj)) != $ring || [dict exists $taken "$i,$j"] } {
+            continue
+          }
+          set x [expr { $x0 + $i * $pitch }]
+          set y [expr { $y0 + $j * $pitch }]
+          if { $x < $x0 + 1.0 || $x > $x1 - 1.0 || $y < $y0 + 1.0 || $y > $y1 - 1.0 } {
+            continue
+          }
+          set free 1
+          foreach area $blocked {
+            lassign $area bx0 by0 bx1 by1
+            if { $x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1 } {
+              set free 0
+              break
+            }
+          }
+          if { !$free } {
+            continue
+          }
+          set distance [expr { hypot($x - $gx, $y - $gy) }]
+          if { $distance < $best_distance } {
+            set best_distance $distance
+            set best [list $i $j $x $y]
+          }
+        }
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 9317 "clock tree: no free slot for [$gate getName] within 20 pitches"
+    }
+    lassign $best i j x y
+    dict set taken "$i,$j" 1
+    if { $found > 0 } {
+      set master [$gate getMaster]
+      $gate setLocation [clock_tree::dbu [expr { $x - [clock_tree::um [$master getWidth]] / 2 }]] \
+        [clock_tree::dbu [expr { $y - [clock_tree::um [$master getHeight]] / 2 }]]
+      incr moved
+      # The tree's root buffer, if the gate drives one alone, goes beside it
+      set gated [[$gate findITerm GCLK] getNet]
+      if { $gated != "NULL" } {
+        set loads {}
+        foreach iterm [$gated getITerms] {
+          if { [$iterm isInputSignal] } {
+            lappend loads [$iterm getInst]
+          }
+        }
+        if { [llength $loads] == 1 && [clock_report::is_buffer [lindex $loads 0]] } {
+          set root [lindex $loads 0]
+          $root setLocation [clock_tree::dbu [expr { $x + [clock_tree::um [$master getWidth]] / 2 }]] \
+            [clock_tree::dbu [expr { $y - [clock_tree::um [$master getHeight]] / 2 }]]
+        }
+      }
+    }
+  }
+  return $moved
+}
+set gate_insts {}
+foreach inst [$block getInsts] {
+  if { [regexp {^ICG} [[$inst getMaster] getName]] } {
+    lappend gate_insts $inst
+  }
+}
+set moved [clock_tree::gate_slots $gate_insts $::env(CLOCK_GATE_PITCH)]
+utl::info FLW 9318 [format "clock tree: %d of %d clock gates moved to a slot of their own on a %.2f-um grid" \
+  $moved [llength $gate_insts] $::env(CLOCK_GATE_PITCH)]
+
+# Split the leaves that gather registers far apart. The tree builder
+# clusters sinks by its buffers' load, and some leaves reached over 100 um,
+# or stood 90 um from their registers, which slewed their clock pins at up
+# to 88 ps at TT. A leaf whose sinks span more than CLOCK_LEAF_SPAN_UM (half
+# perimeter) is cut at its widest gap, up to three times, and a leaf buffer
+# that stands that far from its sinks moves to their centre.
+source $::env(TOP_FLOW_DIR)/clock_leaves.tcl
+proc clock_tree::leaves {} {
+  set leaves {}
+  foreach net [[clock_tree::block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![clock_report::is_buffer [$driver getInst]] } {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+        incr registers
+      }
+    }
+    if { $registers > 0 } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+set split 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set wide {}
+  foreach net [clock_tree::leaves] {
+    set points [clock_leaves::sink_points $net]
+    if { [llength $points] > 1 && [clock_leaves::span $points] > $::env(CLOCK_LEAF_SPAN_UM) } {
+      lappend wide $net
+    }
+  }
+  if { [llength $wide] == 0 } {
+    break
+  }
+  foreach net $wide {
+    if { [clock_leaves::split $net clock_leaf_split] ne "" } {
+      incr split
+    }
+  }
+}
+set moved 0
+foreach net [clock_tree::leaves] {
+  set points [clock_leaves::sink_points $net]
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] ok x y
+  if { [clock_leaves::span [concat $points [list [list $driver $x $y]]]] > $::env(CLOCK_LEAF_SPAN_UM) } {
+    clock_leaves::place_at_centre [$driver getInst] $points
+    incr moved
+  }
+}
+utl::info FLW 9319 "clock tree: $split leaves split in $pass passes, $moved leaf buffers moved to their sinks"
+
 # Read the arrivals with the sign-off constraints and the tree built
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
@@ -115,7 +301,7 @@ for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
     lassign $group kind inst pin times
     if { [llength $times] > 0 } {
       set summary [clock_report::summary $times]
-      lappend groups [list $inst $pin [expr { ([dict get $summary min] + [dict get $summary max]) / 2 }]]
+      lappend groups [list $inst $pin [expr { ([dict get $summary min] + [dict get $summary max]) / 2 }] $kind]
     }
   }
   set groups [lsort -real -index 2 $groups]
@@ -125,15 +311,29 @@ for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
     set groups [lrange $groups 0 0]
   }
   set padded 0
+  set buckets [dict create]
   foreach group $groups {
-    lassign $group inst pin middle
+    lassign $group inst pin middle kind
     set early [expr { $target - $middle }]
     set count [expr { $step == 0.0 ? 1 : int(floor($early / $step + 0.25)) }]
+    if { $count > 0 } {
+      # Only clock gates share pads; a tile branch or a tap keeps its own
+      set net [[$inst findITerm $pin] getNet]
+      # and only with gates on the same net within the same CLOCK_PAD_SHARE_UM square
+      set box [$inst getBBox]
+      set cell "[expr { int(floor([clock_tree::um [$box xMin]] / $::env(CLOCK_PAD_SHARE_UM))) }],[expr { int(floor([clock_tree::um [$box yMin]] / $::env(CLOCK_PAD_SHARE_UM))) }]"
+      set share [expr { $kind == "gate" ? "[$net getId]-$cell" : "[$net getId]-[$inst getId]" }]
+      dict lappend buckets [list $share $count] [list $inst $pin]
+    }
+  }
+  # Groups on one net that ask for the same count share one chain of pads
+  dict for {key members} $buckets {
+    set count [lindex $key 1]
     for {set index 0} {$index < $count} {incr index} {
-      clock_tree::pad_before $inst $pin $pads
+      clock_tree::pad_shared $members $pads
       incr pads
     }
-    incr padded [expr { $count > 0 }]
+    incr padded [llength $members]
   }
   utl::info FLW 9312 [format "clock tree: round %d, target %.1f ps, %d groups padded, %d pads in all" \
     $round $target $padded $pads]
@@ -160,8 +360,11 @@ source $::env(TOP_FLOW_DIR)/scan_order.tcl
 clock_tree::update
 
 # Repair slew and capacitance, which the tree and a freed scan_en can break,
-# then setup and hold at both corners, and legalize
+# with scan_mode free as at placement (pre_resize.tcl), then setup and hold
+# at both corners with scan_mode at 0 again, and legalize
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

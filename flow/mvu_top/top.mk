@@ -58,7 +58,7 @@ do-top-floorplan:
 
 top-place: top-floorplan
 	@$(STAMP) --name top-place --stamp $(TOP)/place.stamp --after $(TOP)/floorplan.stamp \
-	  --files $(TOP_SETTINGS) $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/post_resize.tcl \
+	  --files $(TOP_SETTINGS) $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/pre_resize.tcl $(TOP_FLOW)/post_resize.tcl \
 	    $(TOP_FLOW)/post_detail_place.tcl \
 	    $(PROJECT_ROOT)/flow/common/scan.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb \
@@ -83,7 +83,7 @@ top-early-placed: top-place
 # Clock tree, routing and GDS. Each stage starts from the saved database of
 # the stage before it.
 TOP_TILE_ALL_VIEWS := $(addprefix $(BUILD)/mvu_tile/abstract/,mvu_tile.lef mvu_tile_slow.lib mvu_tile_fast.lib)
-TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,flow.sdc clock_tree.tcl post_cts.tcl clock_report.tcl scan_order.tcl) $(PROJECT_ROOT)/flow/common/scan.tcl
+TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,flow.sdc clock_tree.tcl post_cts.tcl clock_report.tcl clock_leaves.tcl scan_order.tcl) $(PROJECT_ROOT)/flow/common/scan.tcl
 
 top-cts: top-place
 	@$(STAMP) --name top-cts --stamp $(TOP)/cts.stamp --after $(TOP)/place.stamp \
@@ -102,13 +102,17 @@ TOP_ROUTE_THREADS := 13
 top-grt: top-cts
 	@$(STAMP) --name top-grt --stamp $(TOP)/grt.stamp --after $(TOP)/cts.stamp \
 	  --files $(TOP_SETTINGS) $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/post_global_route.tcl \
-	    $(TOP_FLOW)/clock_report.tcl --setting TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	    $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/clock_slew.tcl --setting TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb \
 	  -- $(MAKE) --no-print-directory do-top-grt
 
 do-top-grt:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_1_grt
+	$(TOP_ORFS) CORNERS=typical CLOCK_SLEW_PS=50 CLOCK_SLEW_DB=$(TOP_RESULTS)/5_1_grt.odb \
+	  CLOCK_SLEW_SDC=$(TOP_RESULTS)/5_1_grt.sdc CLOCK_SLEW_REPORT=$(TOP)/reports/asap7/mvu_top/base/5_1_grt_clock_slew_tt.txt \
+	  run RUN_SCRIPT=$(TOP_FLOW)/clock_slew.tcl RUN_LOG_NAME_STEM=5_1_grt_clock_slew_tt
 	cat $(TOP)/reports/asap7/mvu_top/base/5_1_grt_clock_tree.txt
+	head -4 $(TOP)/reports/asap7/mvu_top/base/5_1_grt_clock_slew_tt.txt
 
 top-route: top-grt
 	@$(STAMP) --name top-route --stamp $(TOP)/route.stamp --after $(TOP)/grt.stamp \
@@ -122,19 +126,24 @@ do-top-route:
 top-final: top-route
 	@$(STAMP) --name top-final --stamp $(TOP)/final.stamp --after $(TOP)/route.stamp \
 	  --files $(TOP_SETTINGS) $(TOP_FLOW)/pre_final_report.tcl $(TOP_FLOW)/post_final_report.tcl \
-	    $(TOP_FLOW)/clock_report.tcl \
+	    $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/clock_slew.tcl \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
 	  -- $(MAKE) --no-print-directory do-top-final
 
 do-top-final:
 	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) CORNERS=typical CLOCK_SLEW_PS=50 CLOCK_SLEW_DB=$(TOP_RESULTS)/6_final.odb \
+	  CLOCK_SLEW_SDC=$(TOP_RESULTS)/6_final.sdc CLOCK_SLEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  CLOCK_SLEW_REPORT=$(TOP)/reports/asap7/mvu_top/base/6_final_clock_slew_tt.txt \
+	  run RUN_SCRIPT=$(TOP_FLOW)/clock_slew.tcl RUN_LOG_NAME_STEM=6_final_clock_slew_tt
 	cat $(TOP)/reports/asap7/mvu_top/base/6_final_clock_tree.txt $(TOP)/reports/asap7/mvu_top/base/6_final_timing.txt
+	head -4 $(TOP)/reports/asap7/mvu_top/base/6_final_clock_slew_tt.txt
 
 # Sign-off's bump sources follow the M9 straps, so write them again after
-# any change to the outline or the grid, and commit the file. They are read
-# from the top after its ECO, which adds M9 straps.
-top-bumps: top-eco
-	$(OPENROAD) -python -exit $(TOP_FLOW)/bumps.py --odb $(TOP_ECO_RESULTS)/6_final.odb \
+# any change to the outline or the grid, and commit the file. The grid is
+# complete at the floorplan.
+top-bumps: top-floorplan
+	$(OPENROAD) -python -exit $(TOP_FLOW)/bumps.py --odb $(TOP_RESULTS)/2_floorplan.odb \
 	  --out $(TOP_FLOW)/bumps.toml
 
 # ECO on the routed top (eco.tcl): clock slew, slew and capacitance with
@@ -149,7 +158,7 @@ TOP_ECO_SETTINGS := ECO_BASE_DIR=$(TOP_RESULTS) ECO_CLOCK_SLEW_PS=50 ECO_HOLD_MA
 
 top-eco: top-final
 	@$(STAMP) --name top-eco --stamp $(TOP)/eco.stamp --after $(TOP)/final.stamp \
-	  --files $(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_clock_nets.tcl $(TOP_FLOW)/eco_power.tcl \
+	  --files $(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_leaves.tcl $(TOP_FLOW)/clock_slew.tcl \
 	    $(TOP_FLOW)/pre_final_report.tcl $(TOP_FLOW)/post_final_report.tcl $(TOP_FLOW)/clock_report.tcl \
 	  --setting "TOP_ECO_THREADS=$(TOP_ECO_THREADS) $(TOP_ECO_SETTINGS)" \
 	  --outputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.spef \
@@ -159,8 +168,11 @@ do-top-eco:
 	rm -rf $(TOP_ECO_RESULTS) $(TOP)/logs/asap7/mvu_top/eco $(TOP)/reports/asap7/mvu_top/eco
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco CORNERS=typical $(TOP_ECO_SETTINGS) \
-	  run RUN_SCRIPT=$(TOP_FLOW)/eco_clock_nets.tcl RUN_LOG_NAME_STEM=6_0_eco_clock_nets
+	$(TOP_ORFS) FLOW_VARIANT=eco CORNERS=typical CLOCK_SLEW_PS=50 CLOCK_SLEW_DB=$(TOP_RESULTS)/6_final.odb \
+	  CLOCK_SLEW_SDC=$(TOP_RESULTS)/6_final.sdc CLOCK_SLEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  CLOCK_SLEW_REPORT=$(TOP)/reports/asap7/mvu_top/eco/6_0_eco_clock_slew_tt.txt \
+	  CLOCK_SLEW_NETS=$(TOP_ECO_RESULTS)/eco_clock_nets.txt \
+	  run RUN_SCRIPT=$(TOP_FLOW)/clock_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_clock_nets
 	$(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS) CORNERS="slow fast typical" \
 	  $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -14,7 +14,7 @@
 #     run RUN_SCRIPT=.../flow/mvu_top/experiments/ir_straps.tcl
 #
 # with IR_NET (VDD), BUMPS (a bumps.toml), OUT (voltage file stem),
-# IR_VARIANT (base, m8 or m89) and ECO_POWER (flow/mvu_top/eco_power.tcl).
+# IR_VARIANT (base, m8 or m89) and ECO_POWER (eco_power.tcl of commit 95df86a, since folded into pdn.tcl).
 # The variant m89 needs a BUMPS written by bumps.py from a database that
 # holds the extra M9 straps, since its pads then cover more straps: run it
 # first with WRITE_DB set, then bumps.py on that database.
