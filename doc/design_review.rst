@@ -23,12 +23,18 @@ were already in the RTL, and all but part of DR-28 in the specification and
 the interface guide as well. The fourth case repeats the failing case of
 DR-14 at X = H = 64, and its test is added there.
 
-Bench runs are named as in the specification, section "Verification plan",
-and flow runs by their level and stage.
+The last column names the run that covers each finding: a bench run of the
+testbench, named as in the specification, section "Verification plan", or a
+flow run, named as in the table of runs. Where no run covers a finding, it
+says so. All eleven bench runs passed on the RTL and on the synthesized and
+routed netlists of both levels in the whole sign-off run of route_r5_top
+(``make signoff``). The project's own checks that the table names (the
+four-state reset simulation, flat timing, the scan shift simulation and the
+floorplan check) ran in the same ``make signoff`` run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 8 35 30 20
+   :widths: 6 7 31 29 27
 
    * - ID
      - Severity
@@ -42,8 +48,10 @@ and flow runs by their level and stage.
      - The first vector of a sequence carries h(-1) and the start flag, which
        makes the cell unit take c(-1) as zero. Without the flag a sequence
        continues from the stored c.
-     - sequences (back to back, with and without the flag); four-state
-       simulation after reset
+     - sequences: new sequences with the flag behind running steps, and
+       continuations without it. Every bench run that has LSTM steps starts
+       its first sequence after reset with the flag. No run steps without
+       the flag after power-up, since c is then undefined.
    * - DR-2
      - high
      - The buffers swap as soon as h(t) is written, even when x(t+1) has not
@@ -52,8 +60,8 @@ and flow runs by their level and stage.
      - Each buffer has a loaded flag. The swap waits until h(t) is complete
        and the idle buffer is loaded, and vector packets wait while it is
        loaded.
-     - sequences (inputs sent only after each h(t) is read, and streamed
-       several steps ahead)
+     - sequences: inputs sent only after each h(t) is read, and streamed
+       several steps ahead. workload streams all 12 vectors ahead.
    * - DR-3
      - high
      - With N = 16 (C = 2) a pass lasts 2 cycles, but at R = 4 the reduce
@@ -61,14 +69,17 @@ and flow runs by their level and stage.
        cycles for its 8 words, so each pass overwrites the one before.
      - A pass lasts at least 2R cycles, 10 at R = 5. The sequencer pads a
        short pass with cycles in which bcast_valid is low.
-     - dense (vectors of 1 to 13 words, dense and short LSTM layers)
+     - dense: dense layers and short LSTM layers on vectors of 1 to 13
+       words, so the passes of 1, 2, 3, 8 and 9 words are padded.
    * - DR-4
      - high
      - The clock gates are closed while no pass runs, so a synchronous reset
        never reaches the gated tile pipeline or the PWL tables. psum_valid
        stays unknown and the tables never load.
      - Every clock gate is forced open while its domain's reset is asserted.
-     - four-state simulation after reset; registers (PWL reset values)
+     - registers: reads the reset values of both PWL tables. The four-state
+       reset simulation of route_r5_top's make signoff run checks that no
+       control output is unknown after reset, through a dense step.
    * - DR-5
      - high
      - With out_ready low, the 16-word output queue fills in mid-step (at once
@@ -76,7 +87,9 @@ and flow runs by their level and stage.
        output words are lost.
      - A pass starts only when the queue has room for every word that the
        passes in flight can produce.
-     - backpressure
+     - backpressure: out_ready held low in bursts, during dense steps of 64
+       words, and for 1,500 cycles with a step stopped between passes, with
+       every word checked.
    * - DR-6
      - medium
      - A plain two-flop reset synchronizer leaves in_ready and out_valid high
@@ -85,8 +98,10 @@ and flow runs by their level and stage.
        logic behind them enters reset.
      - The synchronizer asserts at once and releases after two edges. Its
        output gates in_ready, out_valid and reg_ack directly.
-     - core_reset; reg_reset (each alone in mid-traffic, with an access in
-       the first cycle after it)
+     - core_reset and reg_reset: each reset alone in mid-traffic, with the
+       testbench checking in_ready, out_valid and reg_ack low in the cycle
+       in which the pin falls, and an input beat or an access in the first
+       cycle after release.
    * - DR-7
      - medium
      - With X = 60 and H = 64, word 7 of the idle buffer holds bytes of
@@ -94,7 +109,7 @@ and flow runs by their level and stage.
        destroys the other's bytes.
      - x and h are padded separately, and h starts on a word boundary, so
        every word has one writer.
-     - sequences (input lengths 39 and 60)
+     - sequences: LSTM layers of X = 39 and X = 60 with H = 64.
    * - DR-8
      - medium
      - In column split a tile sees bcast_valid only in its own range, so its
@@ -105,7 +120,8 @@ and flow runs by their level and stage.
        and the reduce unit adds the four partial sums once all have arrived.
        The quarter MAC rate and the purpose (layers of fewer than 4R rows)
        are stated.
-     - column_split (4, 7 and 8 rows, LSTM layers of 3 and 8 units)
+     - column_split: dense layers of 4, 7 and 8 rows and LSTM layers of 3
+       and 8 units in column split.
    * - DR-9
      - high
      - The memories alone draw about 1.35 W/mm2 over a tile. With a point
@@ -118,7 +134,10 @@ and flow runs by their level and stage.
        outline is frozen. At R = 5 the tile's memories draw about 1.62
        W/mm2, which raises the tile's expected drop from about 0.2% to
        about 0.25%, still inside its 0.5%.
-     - sign-off IR at both levels in the first full run
+     - route_r5: the tile drops 0.41% on VDD, within its 0.5%. route_r5_top:
+       the top drops 3.23% on VDD and 2.86% on VSS, over its 2.5%, so the
+       split is not met at the top. The ECO run eco_r5_top adds M8 and M9
+       straps but has not finished, so no run shows a fix.
    * - DR-10
      - medium
      - A clock budget of 250 ps of trunk and 300 ps of tile, read late with
@@ -126,7 +145,9 @@ and flow runs by their level and stage.
        about 604 ps against the 595-ps limit.
      - The budgets are set as read late, with the driver: 230 ps of trunk and
        320 ps of tile, 550 ps in all.
-     - insertion and skew script over all sinks of both levels
+     - route_r5_top: flat timing of its make signoff run reads 492.3 ps of
+       insertion and 94.0 ps of skew over all 16,016 core_clk sinks, tiles
+       included, at the slow corner.
    * - DR-11
      - low
      - The tile was sized from synthesized cell area, but 52% and 118,000
@@ -136,8 +157,9 @@ and flow runs by their level and stage.
        times the synthesized area plus taps. The trial tile placed at 1.08
        times its synthesized cell area before the clock tree, and R = 5 is
        sized from that placed figure.
-     - utilization script on the placed tile (51.9% in the trial); placed
-       cell counts
+     - trial_r4 (tile 51.9% placed), place_r5 (tile 51.9% placed at
+       R = 5) and route_r5 (53.2% routed). The floorplan check reads the
+       placed tile's utilization.
    * - DR-12
      - low
      - The step time quoted for R = 3 (342 cycles) left out whole passes, the
@@ -145,7 +167,9 @@ and flow runs by their level and stage.
        300-cycle limit.
      - Corrected. Only R = 4 or 5 meets the step time. The trial ran at
        R = 4 (285 cycles), and R is 5 after it (about 237 cycles).
-     - specification, section "Step time"; workload (lstm_step_cycles)
+     - workload: lstm_step_cycles was 285 in the trial at R = 4 and is 237
+       at R = 5 in the sign-off runs of route_r5 and route_r5_top. No run
+       measures R = 3.
    * - DR-13
      - medium
      - A 1,024-element vector with 512 rows needs 524,288 weights, eight times
@@ -156,7 +180,9 @@ and flow runs by their level and stage.
        specification states the capacity, 81,920 weights at R = 5, and the
        largest layers, 1,024 x 80 and 152 x 512. A larger layer is split
        across engines.
-     - largest
+     - largest: the largest layers that fit, 1,024 x 80 and 152 x 512. No
+       run loads a layer that does not fit, because the engine has no check
+       to test.
    * - DR-14
      - high
      - A vector packet with the start flag carries h(-1) into the same words
@@ -165,9 +191,11 @@ and flow runs by their level and stage.
        the new sequence can start from the old h.
      - A vector packet with the start flag waits at its header until no step
        is in progress.
-     - sequences (at X = H = 64, the first vector of a new sequence offered
+     - sequences: at X = H = 64, the first vector of a new sequence offered
        from about 45 cycles before the end of the last step of the sequence
-       before to 15 after, and while that step is held between passes)
+       before to 15 after, and while that step is held between passes.
+       loads_errors holds a start vector at its header for 200 cycles while
+       an LSTM step is stalled.
    * - DR-15
      - medium
      - In column split with C not a multiple of 4 (for example C = 6), the
@@ -178,7 +206,9 @@ and flow runs by their level and stage.
      - The layer registers are valid only within the specified ranges, and
        C must be a multiple of 4 in column split. With invalid registers no
        step starts and STATUS.config_error is set.
-     - loads_errors
+     - loads_errors: M = 0 and 513, CX = 0 and 129, column split with
+       C = 2, H = 129 and an LSTM layer of C = 129, each corrected by one
+       write. column_split refuses C = 1, 2 and 3.
    * - DR-16
      - low
      - A bench that checks LOOP_CYCLES against the step time less 256 MAC
@@ -186,7 +216,9 @@ and flow runs by their level and stage.
        stages, each one more than the edge-to-edge interval that it spans.
      - The specification gives the exact relation, lstm_step_cycles =
        P C + 6 + LOOP_CYCLES for a row-split step without padding or stalls.
-     - workload
+     - workload: 237 = 13 x 16 + 6 + 23 cycles in the sign-off run of
+       route_r5_top. The testbench's own check of the relation allows 3
+       cycles either way, so it alone would not catch the 2-cycle error.
    * - DR-17
      - medium
      - The interface guide gave no capacity rule, and the specification gave
@@ -200,8 +232,9 @@ and flow runs by their level and stage.
        split and ceil(M/R) C/4 in column split, at most 512, and says that
        addresses wrap modulo 512 and a layer over the rule overwrites its
        own first words.
-     - largest (512 words a row in both layouts, the first layer loaded
-       across the wrap of the address)
+     - largest: 512 words a row in both layouts, the first layer loaded
+       across the wrap of the address. No run loads a layer over the rule,
+       because the engine does not check it.
    * - DR-18
      - medium
      - With LAYER_X = 0 an LSTM layer has C = CH, inside the range
@@ -211,8 +244,8 @@ and flow runs by their level and stage.
        continue.
      - LAYER_X must be at least 1. With LAYER_X = 0 no step starts and
        STATUS.config_error is set, for dense and LSTM layers alike.
-     - loads_errors (LAYER_X = 0 for a dense and an LSTM layer, each
-       corrected by one write)
+     - loads_errors: LAYER_X = 0 for a dense and an LSTM layer, each
+       corrected by one write.
    * - DR-19
      - high
      - The flow's default synthesis of ASAP7 runs Yosys's generic ABC pass
@@ -221,8 +254,8 @@ and flow runs by their level and stage.
        tile's accumulators failed setup by 145 ps before placement.
      - The tile keeps the kit's adder map for its carry-save trees but skips
        the generic pass (SYNTH_ARGS = -noabc), and is synthesized flat.
-     - flow: the tile's placed timing (+146 ps setup at the slow corner in
-       the trial)
+     - trial_r4 (+146 ps of setup on the placed tile at the slow corner),
+       place_r5 (+155.7 ps) and route_r5 (+57.3 ps at sign-off).
    * - DR-20
      - medium
      - In column split each pass read ahead only the scale words of its own
@@ -235,8 +268,8 @@ and flow runs by their level and stage.
      - Each column-split pass reads the two words of every unit that it
        completes, two or four words, well within its 10-cycle minimum. The
        last pass also reads the words of a final unit (DR-21).
-     - column_split (LSTM layers of 3 and 8 units, every row with its own
-       scale and bias)
+     - column_split: LSTM layers of 3 and 8 units, every row with its own
+       scale and bias.
    * - DR-21
      - medium
      - A dense column-split layer whose last unit is incomplete never ends.
@@ -247,7 +280,7 @@ and flow runs by their level and stage.
      - After the step's last pass the reduce unit hands out the held rows
        as a final unit, with zero results for rows at or past M. Held rows
        that all lie at or past M are dropped.
-     - column_split (dense layers of M = 5 and 13)
+     - column_split: dense layers of M = 5 and 13.
    * - DR-22
      - medium
      - The vector of the next layer can be streamed while an LSTM step
@@ -258,8 +291,10 @@ and flow runs by their level and stage.
      - While an LSTM step is in progress, a vector packet with W larger
        than that step's CX waits at its header until the step ends
        (interface guide, section "Vector packets").
-     - streams (the dense vector of CX = 8 sent during the LSTM step of
-       CX = 4, H = 32)
+     - loads_errors: an LSTM step of CX = 2 and H = 48 stalled between
+       passes, and a dense vector of CX = 4 held at its header for 200
+       cycles. streams does not reach this case, because it sends its dense
+       vectors after the LSTM steps have ended.
    * - DR-23
      - medium
      - An LSTM step whose vector lacks the start flag takes h(t-1) from
@@ -270,7 +305,8 @@ and flow runs by their level and stage.
        the same layer. The interface guide, section "Vector packets", states
        the rule and what the words hold otherwise. The engine does not
        check it.
-     - interface guide; sequences keeps to the rule
+     - None. The engine does not check the rule, so no run can show the
+       failing case. sequences and the other LSTM runs keep to it.
    * - DR-24
      - low
      - Three header values had no defined outcome: a weight packet for row
@@ -278,7 +314,8 @@ and flow runs by their level and stage.
        vector packet with W over 128, longer than a vector buffer.
      - Such a packet is accepted and dropped up to its in_last and sets
        STATUS.bad_packet, as a packet of unknown kind does.
-     - loads_errors (W = 0, a vector of W = 129, weight rows 5 to 7)
+     - loads_errors: W = 0 in weight, scale and unknown headers, a vector of
+       W = 129, and weight rows 5 and 7.
    * - DR-25
      - low
      - The spine was sized by counting both mid channels (2 x 160.27 x
@@ -289,8 +326,9 @@ and flow runs by their level and stage.
        of about 393 x 252 um (1.56 to 1). The mid channels carry only the
        clock trunk and the register port's wires. The outline remains an
        estimate until the R = 5 top has been placed.
-     - floorplan check of the aspect ratio; the top's placed density in its
-       first placement at R = 5
+     - place_r5: a spine of 68.1 um and a die of 397.764 x 251.640 um,
+       1.58 to 1. The floorplan check reads the aspect ratio and channel
+       widths.
    * - DR-26
      - low
      - Two figures were wrong. Placement grew the trial tile by 124 of
@@ -299,7 +337,7 @@ and flow runs by their level and stage.
        fills the memory at R = 5.
      - Corrected in the specification, sections "Size", "Weight capacity"
        and "Verification plan".
-     - largest (512 words a row for 1,024 x 80, 494 for 152 x 512)
+     - largest: 512 words a row for 1,024 x 80 and 494 for 152 x 512.
    * - DR-27
      - low
      - The interface guide's pin table gave core_clk as the clock of every
@@ -308,7 +346,10 @@ and flow runs by their level and stage.
      - The pin table refers to the section "Scan", which says that chain 7
        is timed on reg_clk. The specification's port budgets give the two
        pins 4.0 ns on reg_clk.
-     - shift simulation through every chain; shift-mode timing of the top
+     - route_r5_top: the scan shift simulation flushed chain 7 of the top
+       (bit 39, 83 reg_clk flip-flops) with the other 39 chains, and its
+       sign-off timing puts scan_in[39] and scan_out[39] on reg_clk in both
+       modes.
    * - DR-28
      - high
      - The host sends the last vector of one model and at once the weights
@@ -326,9 +367,10 @@ and flow runs by their level and stage.
        place when it starts. The wait behind a vector was built but not
        specified, and the interface guide, section "Weight and scale
        packets", now states it.
-     - loads_errors (the next model's loads sent right behind a vector that
+     - loads_errors: the next model's loads sent right behind a vector that
        is still arriving, and behind steps that run, wait loaded and stall
-       between passes)
+       between passes. It also offers a weight header at every cycle around
+       a step start, 60 times.
    * - DR-29
      - medium
      - Column split suits an LSTM layer of X = 8 and H = 3, whose M = 12
@@ -341,8 +383,8 @@ and flow runs by their level and stage.
        because C must be a multiple of 4 in column split. The smallest
        column-split layers have C = 4, one word for each tile, for example
        X = 8 and H = 17.
-     - column_split (C = 1, 2 and 3 refused; C = 4 in dense layers of 1, 4,
-       5 and 13 rows and LSTM layers of 1, 3, 9 and 17 units)
+     - column_split: C = 1, 2 and 3 refused, and C = 4 in dense layers of 1,
+       4, 5 and 13 rows and LSTM layers of 1, 3, 9 and 17 units.
    * - DR-30
      - medium
      - The host writes a layer register, the core makes the write, and the
@@ -355,6 +397,6 @@ and flow runs by their level and stage.
        register port's reg_clk side and gates reg_ack and reg_rdata. It
        asserts at once and releases on reg_clk, so reg_ack rises only on a
        reg_clk edge and the held access is made again after the reset.
-     - core_reset (a 4-cycle core reset just after reg_ack rises, for a write
-       and for a read); every run checks that reg_ack changes only at a
-       reg_clk edge or falls with a reset pin
+     - core_reset: a 4-cycle core reset just after reg_ack rises, for a
+       write and for a read. In every bench run the testbench checks that
+       reg_ack changes only at a reg_clk edge or falls with a reset pin.

@@ -1,110 +1,614 @@
 Burex-MVU integration notes
 ===========================
 
-Burex-MVU is delivered as one hard block, mvu_top, of about 398 x 252 um. It
-contains four copies of the hardened tile mvu_tile, each with five
-dot-product rows (TILE_ROWS = 5) and 10 memories, and the top's own logic
-and 4 memories in a central spine, 44 memories in all. The chip carries 48
-of these engines. The outline is an estimate until the tile at
-TILE_ROWS = 5 has been placed. The trial at TILE_ROWS = 4 gave a block of
-354.456 x 227.880 um.
+Burex-MVU is delivered as one hard block, mvu_top, which the chip places 48
+times. Each copy holds four instances of the hardened tile mvu_tile, with
+five dot-product rows and 10 memories each, and a central spine with the
+top's own logic and 4 memories. The behaviour at the pins is in the
+interface guide, and the floorplan, clocking and power plan behind these
+notes are in the specification.
 
-The behaviour at the pins is in the interface guide, and the floorplan,
-clocking and power plan behind these notes are in the specification. The
-README gives the measured figures against the targets, and whether the
-engine is signed off.
+The engine is not signed off yet (see "Open items"). The figures measured
+on the layout come from run route_r5_top, the routed top on the tiles of run
+route_r5, and from the hand-off views that ``make handoff`` wrote from it. A
+few figures of the tile alone come from route_r5. The next run of the top will replace these figures, so each of them
+stands in a table that names its run. Limits and budgets come from the
+specification and do not change with a run.
 
-Placement and pins
-------------------
+Outline and placement
+---------------------
 
-Every pin group has a fixed edge, so that the streams reach the spine
-directly and the clock meets the chip's clock spine.
+The outline was fixed at RTL freeze and is the same in every run since
+place_r5. Coordinates are in um from the engine's lower left corner.
 
-======================================================  =====  ==================================
-Pins                                                    Count  Edge
-======================================================  =====  ==================================
-core_clk                                                1      southwest corner
-in_valid, in_data[127:0], in_last, in_ready             131    south, within the spine
-out_valid, out_data[63:0], out_last, out_ready          67     south, within the spine
-core_rst_n                                              1      south, within the spine
-reg_clk, reg_rst_n, reg_req, reg_write, reg_addr[9:0],  79     west, at the mid channel
-reg_wdata[31:0], reg_ack, reg_rdata[31:0]
-scan_en, scan_mode, scan_in[39:0], scan_out[39:0]       82     north, within the spine
-======================================================  =====  ==================================
+.. list-table:: Outline (database of run route_r5_top)
+   :header-rows: 1
+   :widths: 25 75
 
-The spine is the middle 53 um or so of the south and north edges, and the
-mid channel is the 8.64 um halfway up the west edge. The LEF gives every pin's
-layer and position. The engine uses M1 to M7 for its signals and M8 and M9
-for its power straps, so route none of your own wires over it.
+   * - Item
+     - Value
+   * - Die
+     - 397.764 x 251.640 um (1.58 to 1)
+   * - Core
+     - x 4.536 to 393.228, y 2.160 to 249.480
+   * - Tiles
+     - 160.272 x 119.340 um each, with u_tile_0 (R0) at (4.536, 2.160),
+       u_tile_1 (MX) at (4.536, 130.140), u_tile_2 (MY) at (232.956, 2.160)
+       and u_tile_3 (R180) at (232.956, 130.140)
+   * - Spine
+     - x 164.808 to 232.956 (68.148 um)
+   * - Mid channel
+     - y 121.500 to 130.140 (8.640 um)
+
+The engine routes its signals on M1 to M7, and M8 and M9 carry its power
+grid. Route none of your own wires over it. The LEF blocks every layer from
+M1 to M9 over the core and the west, south and north margins, but its
+obstruction ends at the core's east edge (x = 393.228 um), 4.536 um short of
+the outline, so block that strip in your own floorplan as well.
+
+The chip's clock spine reaches the engine only at its southwest corner, and
+the slot is shared with the neighbouring engine. Place the engine so that
+core_clk lands on the slot. If you mirror the neighbour (MY), its clock pin
+comes to its southeast corner, 7.504 um from its east edge.
+
+Pins
+----
+
+Every signal pin but core_clk is a small rectangle at the die edge, of
+0.024 x 0.084 um on M5, 0.032 x 0.069 um on M7, 0.069 x 0.032 um on M6 and
+0.084 x 0.024 um on M4. Pins stand as close as 0.096 um on M4 and M5 and
+0.128 um on M6 and M7. The bits of a bus are not in bit order along the
+edge, so take each bit's position from the LEF. Positions below are the centres of the pin shapes.
+
+.. list-table:: Signal pins (LEF of run route_r5_top)
+   :header-rows: 1
+   :widths: 22 7 7 12 16 36
+
+   * - Pins
+     - Dir
+     - Count
+     - Edge
+     - Layer
+     - Position (um)
+   * - core_clk
+     - in
+     - 1
+     - south
+     - M7, 0.128 x 0.5 um
+     - x 7.440 to 7.568
+   * - in_valid
+     - in
+     - 1
+     - south
+     - M5
+     - x 191.724
+   * - in_data[127:0]
+     - in
+     - 128
+     - south
+     - M5 (84), M7 (44)
+     - x 168.588 to 201.872
+   * - in_last
+     - in
+     - 1
+     - south
+     - M5
+     - x 188.460
+   * - in_ready
+     - out
+     - 1
+     - south
+     - M5
+     - x 192.012
+   * - out_valid
+     - out
+     - 1
+     - south
+     - M5
+     - x 195.756
+   * - out_data[63:0]
+     - out
+     - 64
+     - south
+     - M5 (33), M7 (31)
+     - x 189.420 to 222.864
+   * - out_last
+     - out
+     - 1
+     - south
+     - M7
+     - x 204.048
+   * - out_ready
+     - in
+     - 1
+     - south
+     - M5
+     - x 195.372
+   * - core_rst_n
+     - in
+     - 1
+     - south
+     - M7
+     - x 201.488
+   * - reg_clk
+     - in
+     - 1
+     - west
+     - M6
+     - y 128.912
+   * - reg_rst_n
+     - in
+     - 1
+     - west
+     - M6
+     - y 124.688
+   * - reg_req
+     - in
+     - 1
+     - west
+     - M6
+     - y 121.616
+   * - reg_write
+     - in
+     - 1
+     - west
+     - M4
+     - y 122.508
+   * - reg_addr[9:0]
+     - in
+     - 10
+     - west
+     - M6
+     - y 122.768 to 127.632
+   * - reg_wdata[31:0]
+     - in
+     - 32
+     - west
+     - M6 (21), M4 (11)
+     - y 121.548 to 128.784
+   * - reg_ack
+     - out
+     - 1
+     - west
+     - M6
+     - y 129.552
+   * - reg_rdata[31:0]
+     - out
+     - 32
+     - west
+     - M6
+     - y 121.872 to 130.064
+   * - scan_en
+     - in
+     - 1
+     - north
+     - M5
+     - x 229.836
+   * - scan_mode
+     - in
+     - 1
+     - north
+     - M5
+     - x 228.972
+   * - scan_in[39:0]
+     - in
+     - 40
+     - north
+     - M5
+     - x 164.844 to 232.620
+   * - scan_out[39:0]
+     - out
+     - 40
+     - north
+     - M5 (38), M7 (2)
+     - x 166.284 to 232.908
+
+The 199 stream and reset pins lie within the spine on the south edge, the 79
+register port pins within the mid channel on the west edge, and the 82 scan
+pins within the spine on the north edge. The supply pins are in "Power".
 
 Clock
 -----
 
-The chip's clock spine reaches the engine at one slot, at its southwest
-corner, and the neighbouring engine uses the same slot. Place the
-engine so that core_clk lands on the slot. core_clk runs at 900 MHz in
-functional use and at 100 MHz during scan shift.
+core_clk runs at 900 MHz (1.111 ns) in functional use and at 100 MHz during
+scan shift. Its pin is on M7 at the south edge, 7.44 to 7.57 um from the
+west edge. From the pin, a trunk runs north on M7 over u_tile_0 and then east
+along the west mid channel to the die centre, where it splits into four equal
+branches to the tile clock pins and into the top's own tree. Insertion delay
+is read late, at SS with the 5% derate and a BUFx4_ASAP7_75t_R driving the
+pin.
 
-Inside the engine, the clock reaches every register and memory within about
-550 ps of the pin (595 ps at most), with at most 100 ps of skew, at SS with
-the 5% derate. The Liberty model carries that insertion delay. It has no
-driving cell on core_clk, so the delay of your own clock driver comes on top.
+.. list-table:: Clock limits and budgets (specification)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Insertion delay to every sink, tiles included
+     - at most 595 ps
+   * - Skew over all sinks, tiles included
+     - at most 100 ps
+   * - Trunk budget, clock pin to tile clock pins
+     - 230 ps
+   * - Tile budget, tile clock pin to every sink
+     - 320 ps
+   * - Clock slew at TT
+     - at most 60 ps
+
+.. list-table:: Clock figures
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Insertion delay, latest sink (SS)
+     - 492.3 ps
+     - route_r5_top
+   * - Earliest sink (SS)
+     - 398.3 ps
+     - route_r5_top
+   * - Skew over all 16,016 core_clk sinks (SS)
+     - 94.0 ps
+     - route_r5_top
+   * - Sinks by level (SS)
+     - top 420 to 492 ps, tiles 398 to 485 ps
+     - route_r5_top
+   * - Latest sink and skew (FF)
+     - 315.7 ps, 61.5 ps
+     - route_r5_top
+   * - Mean arrival at the top's registers, midway between early and late
+       (SS, TT, FF)
+     - 428.3, 322.5, 263.4 ps
+     - route_r5_top
+   * - Spread of the 353 core_clk port registers about that mean (SS)
+     - 14.8 ps (limit 55.6 ps)
+     - route_r5_top
+   * - Worst clock slew (TT)
+     - 88.2 ps on 18 pins (missed)
+     - route_r5_top
+   * - Tile insertion, tile clock pin to latest sink (SS)
+     - 275 ps
+     - route_r5
+   * - reg_clk, 87 sinks (SS)
+     - 167.7 to 188.3 ps, skew 20.6 ps
+     - route_r5_top
+   * - reg_clk mean arrival at the registers (SS, TT, FF)
+     - 167.3, 123.1, 99.2 ps
+     - route_r5_top
+
+Insertion, skew and the sinks by level come from flat timing of the top with
+its four tiles, with every level's netlist and parasitics, in the sign-off
+run of route_r5_top. The mean arrival and the port register spread come from
+that run's clock check.
+
+The Liberty models of the top also carry a clock tree path on core_clk (at
+SS, 190 to 480 ps), but these values do not agree with the flat figures (at
+TT they give 150 to 170 ps against a mean arrival of 322.5 ps), and the cause
+has not been read. Time the clock from the netlists and SPEF of both levels
+rather than from the Liberty.
 
 reg_clk runs at 100 MHz and is asynchronous to core_clk, so you may take it
-from any source. Its pin is in the west group, and the engine buffers it
-with a small tree of its own. During scan shift it runs at 100 MHz.
+from any source. Its pin is in the west group, and the engine buffers it with
+a small tree of its own. It also runs at 100 MHz during scan shift.
 
 Port timing
 -----------
 
-The engine was built to the budgets below. They count from the mean clock
-arrival at the engine's port registers, not from its clock pin. Your
-registers that drive in_* and capture out_* must therefore see the clock at
-the same time as the engine's port registers, that is, balanced to the
-engine's clock pin plus its insertion delay.
+Every port budget counts from the mean clock arrival at the top's
+registers, not from the clock pin. Your registers that drive the inputs and
+capture the outputs must therefore be clocked at the same time as the
+engine's, that is at the clock pin plus the mean arrival above (428.3 ps at
+SS). If you clock them from the slot without that delay, your inputs need
+that much more hold time and your outputs lose that much setup margin.
 
-======================================================  ========  ==================================
-Ports                                                   Clock     Budget
-======================================================  ========  ==================================
-in_valid, in_data, in_last, out_ready                   core_clk  input delay 500 ps
-in_ready, out_valid, out_data, out_last                 core_clk  output delay 555 ps
-reg_req, reg_write, reg_addr, reg_wdata                 reg_clk   input delay 4.0 ns
-reg_ack, reg_rdata                                      reg_clk   output delay 4.0 ns
-scan_en, scan_mode, scan_in, scan_out (shift)           core_clk  4.0 ns each way
-======================================================  ========  ==================================
+.. list-table:: Port budgets (specification, section "Port budgets", and the constraints of both modes)
+   :header-rows: 1
+   :widths: 40 12 16 32
 
-An input delay of 500 ps means that your logic must deliver the input to the
-pin within 500 ps of the clock edge. An output delay of 555 ps means that
-the engine's output is at the pin 556 ps after the edge, and your capture
-path from the pin has 555 ps less your setup and skew. Scan bit 39 is timed
-against reg_clk. The budgets assume a BUFx4_ASAP7_75t_R driving every input
-and 5 fF on every output. Every port goes straight to or from a register,
-and in_ready comes from a register, so you need no combinational path
-through the engine.
+   * - Ports
+     - Clock
+     - Func mode
+     - Shift mode
+   * - in_valid, in_data, in_last, out_ready
+     - core_clk
+     - input delay 500 ps
+     - input delay 4.0 ns
+   * - in_ready, out_valid, out_data, out_last
+     - core_clk
+     - output delay 555 ps
+     - output delay 4.0 ns
+   * - reg_req, reg_write, reg_addr, reg_wdata
+     - reg_clk
+     - input delay 4.0 ns
+     - input delay 4.0 ns
+   * - reg_ack, reg_rdata
+     - reg_clk
+     - output delay 4.0 ns
+     - output delay 4.0 ns
+   * - scan_in[38:0]
+     - core_clk
+     - input delay 500 ps
+     - input delay 4.0 ns
+   * - scan_out[38:0]
+     - core_clk
+     - output delay 555 ps
+     - output delay 4.0 ns
+   * - scan_in[39], scan_out[39]
+     - reg_clk
+     - 4.0 ns each way
+     - 4.0 ns each way
+   * - core_rst_n, reg_rst_n
+     - none
+     - at most 1,111 ps to the logic, no hold check
+     - at most 6,000 ps, no hold check
 
-Once you have the views, time these paths with the engine's Liberty model
-and its SPEF instead of the budgets.
+The minimum input and output delay is 0 in every case. Every input is
+assumed to be driven by a BUFx4_ASAP7_75t_R, and every output to drive
+5 fF. An input delay of 500 ps means that your logic must bring the input to
+the pin within 500 ps of the reference edge. An output delay of 555 ps means
+that your capture path from the pin gets 555 ps less your setup time and
+skew. Every output comes from a register, gated only by the reset
+synchronizer, and apart from the reset pins, which force the outputs low at
+once, no path runs from an input pin to an output pin. The constraints hold
+scan_en and scan_mode constant in each mode (0 in func, 1 in shift), so no
+path from them is timed. Treat them as static.
+
+.. list-table:: Worst port slack in func mode
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - Ports
+     - Setup, SS
+     - Hold, FF
+     - Run
+   * - in_valid
+     - +18.3 ps
+     - +36.0 ps
+     - route_r5_top
+   * - in_data
+     - +21.9 ps
+     - +24.5 ps
+     - route_r5_top
+   * - in_last
+     - +251.4 ps
+     - +34.5 ps
+     - route_r5_top
+   * - out_ready
+     - +14.2 ps
+     - +26.3 ps
+     - route_r5_top
+   * - in_ready
+     - +240.7 ps
+     - +78.3 ps
+     - route_r5_top
+   * - out_valid, out_data, out_last
+     - +133.1 ps
+     - +51.2 ps
+     - route_r5_top
+   * - reg_req, reg_write, reg_addr, reg_wdata
+     - +5,030.2 ps
+     - +66.0 ps
+     - route_r5_top
+   * - reg_ack, reg_rdata
+     - +5,034.8 ps
+     - +69.1 ps
+     - route_r5_top
+   * - scan_in[38:0], scan_out[38:0]
+     - +140.9 ps
+     - +22.2 ps
+     - route_r5_top
+
+These slacks were read with the sign-off run's netlist, parasitics and
+constraints of route_r5_top. out_ready, in_valid and in_data have only 14
+to 22 ps of setup slack at SS, so treat their 500-ps budget as exact. Once
+you have the views, time the ports with the netlist and SPEF instead of the
+budgets.
+
+Most inputs present a few femtofarads, but some carry long wires inside the
+engine. Size your drivers for the loads below, because the budgets assume a
+BUFx4_ASAP7_75t_R on every input.
+
+.. list-table:: Input pin capacitance at SS
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Pins
+     - Capacitance
+     - Run
+   * - scan_mode
+     - 58.9 fF
+     - route_r5_top
+   * - scan_in[39:0]
+     - 0.8 to 39.4 fF
+     - route_r5_top
+   * - reg_wdata[31:0]
+     - 1.1 to 27.9 fF
+     - route_r5_top
+   * - reg_rst_n, reg_clk, reg_req, core_clk
+     - 23.5, 19.8, 12.9, 11.3 fF
+     - route_r5_top
+   * - reg_addr[9:0]
+     - 1.1 to 4.1 fF
+     - route_r5_top
+   * - in_valid, in_data, in_last, out_ready, reg_write, scan_en, core_rst_n
+     - at most 2.0 fF
+     - route_r5_top
+
+The figures are the pin capacitances of the top's slow Liberty model.
+
+Power
+-----
+
+The engine has one supply, VDD, and its ground, VSS. Its supply pins are the
+M9 straps, where the flip-chip bumps land. The table gives the top's grid as
+the flow draws it now and as it was routed in route_r5_top. The M8 and M9
+straps and the memory grid were changed after that run, and no routed run
+has the new grid yet.
+
+.. list-table:: Top's power grid
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Layer
+     - In the flow now
+     - Routed in route_r5_top
+   * - M1, M2
+     - rails of 0.018 um on every row (0.54-um pitch), in the spine and the
+       channels
+     - same
+   * - M5, M6
+     - straps of 0.12 um (M5) and 0.288 um (M6) at a 5.4-um pitch, in the
+       spine and the channels
+     - same
+   * - M7
+     - straps of 0.544 um at a 10.8-um pitch across the whole die, clear of
+       the clock trunk's column, joined to the tiles' M6 supply pins
+     - same
+   * - M8
+     - horizontal straps of 1.6 um, 1.6 um apart, one pair of VDD and VSS
+       every 8.8 um
+     - the same at a 17.6-um pitch, 14 straps of each net
+   * - M9 (supply pins)
+     - vertical straps of 1.6 um, 1.6 um apart, one pair every 8.8 um
+     - the same at a 17.6-um pitch, 22 straps of each net, VSS centres at
+       x = 8.536 + 17.6 k and VDD at x = 11.736 + 17.6 k um (k = 0 to 21),
+       from y = 2.151 to 249.489 um
+   * - Memory grid
+     - over each of the top's four memories, straps of M5 (0.12 um, 1.08-um
+       pitch), M6 (0.288 um, 2.7-um pitch) and M7 (0.544 um, 2.72-um pitch)
+       from the memories' M4 supply pins up to M8
+     - M5 straps of the die grid only
+
+Inside each tile the grid has M1 and M2 rails, M5 and M6 straps and supply
+pins on M6, and the memory supply pins on M4 join the M5 straps.
+
+The engine is fed from bumps on a 35-um checkerboard with 16-um pads, VDD and
+VSS alternating. Each bump is given to sign-off as a patch of points on the
+M9 straps of its net under the pad (flow/mvu_top/bumps.toml).
+
+.. list-table:: Bump sites (bump file read by the sign-off run of route_r5_top)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Pattern
+     - 11 columns by 7 rows, 35-um pitch, centred on the die
+   * - First site (VDD)
+     - (23.882, 20.820) um. Counting columns and rows from 0 at this site, a
+       site is VDD where the two numbers add to an even number.
+   * - Sites
+     - 39 VDD and 38 VSS
+   * - Source points
+     - 351 on VDD and 342 on VSS, 9 points 2 um apart on the one strap of its
+       net under each pad
+
+Place every engine so that the chip's bumps fall on these sites with VDD on
+VDD. Between two engines the offset must be a multiple of 35 um in x and in
+y, with an even total number of pitches, because a shift by one pitch swaps
+VDD and VSS. The pattern is symmetric about both centre lines of the die, and
+the straps mirror with the engine, so a mirrored or rotated engine keeps
+every bump on a strap of its net. The bump file must be written again
+(``make top-bumps``) once the new grid has a run, because its points lie on
+the straps of the grid.
+
+Static IR drop must be at most 3% of the supply on each rail, counted from
+the bumps to the cells. The drops of the top and the tiles add, so the
+specification divides the 3% between them. Sign-off reads IR drop at the
+typical corner (0.70 V).
+
+.. list-table:: IR drop shares (specification)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Share
+     - At 0.70 V
+   * - Chip: package and bumps
+     - not part of the 3%
+     - budget it yourself
+   * - Top: bumps to the tile pins and the top's cells
+     - 2.5%
+     - 17.5 mV
+   * - Tile: its M6 pins to its cells
+     - 0.5%
+     - 3.5 mV
+   * - Engine
+     - 3%
+     - 21 mV
+
+For the IR analysis every memory is read every cycle, at 3 mW for each
+256 x 64 memory and 2 mW for each smaller one, which makes 129 mW for the 44
+memories, about 184 mA at 0.70 V. The logic adds the power of the workload
+run.
+
+.. list-table:: IR drop and power figures
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Tile static drop, VDD and VSS
+     - 0.41% (2.84 mV), 0.39% (2.71 mV)
+     - route_r5
+   * - Top static drop, VDD and VSS
+     - 3.23% (22.6 mV), 2.86% (20.0 mV), worst at the cell memory
+       (227.7, 186.7 um), over the top's 2.5%
+     - route_r5_top
+   * - Tile power, workload at TT
+     - 60.7 mW, of which 55.5 mW in the memories
+     - route_r5
+   * - Top power, workload at TT
+     - 29.2 mW, of which 21.6 mW in macros
+     - route_r5_top
+
+The top's power counts the tiles only as far as their Liberty models state
+power, so it is not the engine's total, and no run has analysed the drop of
+the two levels together.
 
 Resets
 ------
 
-core_rst_n and reg_rst_n are asynchronous, active low, and independent. Keep
-both clocks running while either reset is low. A reset must be held for at
-least 4 cycles of its own clock (4.4 ns for core_clk, 40 ns for reg_clk).
+core_rst_n and reg_rst_n are asynchronous, active low and independent. Each
+enters a reset synchronizer in its own domain, which asserts at once and
+releases after two edges of its clock, and core_rst_n has a second
+synchronizer on reg_clk for the register port. Keep both clocks running
+while either reset is low, and hold a reset for at least 4 cycles of its own
+clock.
 
-From the cycle in which core_rst_n falls, in_ready and out_valid are low and
-the register port acknowledges nothing. The core leaves reset two core_clk
-edges after core_rst_n rises. A core reset clears the registers, the output
-queue, the buffers' loaded flags and any partly received packet. It keeps the
-weight, scale and cell memories and the vector buffer words, so you need not
-reload the weights after it. A register access that was waiting when the
-core reset came is served against the reset values once the core leaves
-reset.
+.. list-table:: Resets (interface guide, section "Resets")
+   :header-rows: 1
+   :widths: 14 12 37 37
 
-From the cycle in which reg_rst_n falls, reg_ack is low and reg_req is
-ignored, while the core keeps running. An access in flight is abandoned, and
-a write in it may or may not take effect. The port accepts requests again two
-reg_clk edges after reg_rst_n rises.
+   * - Pin
+     - Hold
+     - While low
+     - After release
+   * - core_rst_n
+     - 4.4 ns (4 core_clk cycles)
+     - in_ready and out_valid are low from the cycle in which the pin falls,
+       and the register port acknowledges no access. The registers and PWL
+       tables return to their reset values, and the output queue, the
+       buffers' loaded flags and a partly received packet are cleared. The
+       weight, scale and cell memories and the vector buffer words keep
+       their contents.
+     - The core leaves reset two core_clk edges after the pin rises. A
+       register access that was waiting, or whose reg_ack the reset cut, is
+       made again against the reset values.
+   * - reg_rst_n
+     - 40 ns (4 reg_clk cycles)
+     - reg_ack is low from the cycle in which the pin falls and reg_req is
+       ignored. The core keeps running and keeps its registers. An access in
+       flight is abandoned, and a write in it may or may not take effect.
+     - The port accepts requests again two reg_clk edges after the pin
+       rises.
+
+With scan_mode at 1 both pins act on the logic directly, without their
+synchronizers. The bench runs core_reset and reg_reset apply each reset
+alone in mid-traffic, and passed on the routed netlists in the sign-off run
+of route_r5_top.
 
 To start the engine after power-up:
 
@@ -112,81 +616,135 @@ To start the engine after power-up:
    cycles of their clocks. Release them in either order.
 #. Write the layer registers (LAYER_MODE, LAYER_X, LAYER_ROWS, WEIGHT_BASE,
    SCALE_BASE), and the PWL tables if you do not use their reset values.
-   LAYER_X must be at least 1. Registers outside the ranges of the
-   interface guide set STATUS.config_error, and no step starts.
-#. Send the weight and scale packets. Each layer must fit the 512 words
-   of a row memory pair (interface guide, section "Weight layout"), because
-   nothing checks the fit and a layer that is too large overwrites its own
-   first words.
+   Registers outside the ranges of the interface guide set
+   STATUS.config_error, and no step starts.
+#. Send the weight and scale packets. Each layer must fit the 512 words of a
+   row memory pair (interface guide, section "Weight layout"), because
+   nothing checks the fit.
 #. Set CTRL.run, and send the first vector with the start flag. After
    power-up the cell memory holds no valid c, so the first vector of every
    sequence must carry the flag.
 #. Take the output words from the output stream.
 
-Power
------
-
-The engine has one supply, VDD, and its ground, VSS. It is fed from
-flip-chip bumps on a 35-um checkerboard with 16-um pads, VDD and VSS
-alternating, so each rail's bumps are about 50 um apart. Place the engine so
-that your bump grid falls on its M9 straps, and give it the full pattern over
-its whole area, about 39 bumps of each rail.
-
-The static IR drop limit is 3% of the supply on each rail, counted from the
-bumps to the cells. Of that, 2.5% is the top's and 0.5% the tiles'. The drop
-in your package and bumps is not part of it, and you must budget it
-separately. For the IR analysis every memory is read every cycle, at 3 mW for
-each 256 x 64 memory and 2 mW for each smaller one, which makes 129 mW for
-the 44 memories, about 184 mA at 0.70 V. The logic adds the power of the
-workload run, given in the README.
-
 Scan
 ----
 
-The engine has 40 scan chains, shifted at 100 MHz with scan_en and
-scan_mode at 1. Scan inputs and outputs are paired by bit.
+The engine has 40 scan chains, shifted at 100 MHz on both clocks with
+scan_en and scan_mode at 1. In functional use, tie both to 0. scan_en also
+drives the test enable of every clock gate, so every register shifts.
+scan_in and scan_out are paired by bit. Each tile has eight chains of its
+own, stitched by location after placement, and the top has eight, whose
+core_clk chains are ordered along the clock tree.
 
-===============  ======================  ==========
-Bits             Chains                  Clock
-===============  ======================  ==========
-0 to 7           u_tile_0                core_clk
-8 to 15          u_tile_1                core_clk
-16 to 23         u_tile_2                core_clk
-24 to 31         u_tile_3                core_clk
-32 to 38         top                     core_clk
-39               top                     reg_clk
-===============  ======================  ==========
+.. list-table:: Scan chains (scan shift simulation of run route_r5_top, tiles of route_r5)
+   :header-rows: 1
+   :widths: 20 40 15 25
 
-The scan flip-flops have only an inverting output, so a chain inverts its
-data once for each flip-flop, and your patterns must allow for it. The
-chains' order and lengths are in the netlist. With scan_mode at 1, core_rst_n
-and reg_rst_n act on the logic directly, without their synchronizers, so the
-tester controls them. Hold them high during shift. In functional use, tie
-scan_en and scan_mode to 0.
+   * - Bits
+     - Chains
+     - Clock
+     - Flip-flops a chain
+   * - 8k to 8k+6
+     - chains 0 to 6 of u_tile_k (k = 0 to 3)
+     - core_clk
+     - 277
+   * - 8k+7
+     - chain 7 of u_tile_k
+     - core_clk
+     - 278
+   * - 32, 33, 35, 37
+     - top chains 0, 1, 3 and 5
+     - core_clk
+     - 1,014
+   * - 34, 36, 38
+     - top chains 2, 4 and 6
+     - core_clk
+     - 1,015
+   * - 39
+     - top chain 7
+     - reg_clk
+     - 83
+
+That is 2,217 scan flip-flops in each tile and 7,184 in the top, 16,052 in
+all. The longest chain takes 1,015 shift cycles, 10.15 us at 100 MHz. The
+simulation of route_r5_top flushed all 40 chains with every flip-flop seen
+in place. In shift mode the sign-off run of route_r5_top found +509.6 ps of
+setup slack at SS and the hold miss of 0.9 ps at FF that "Open items"
+lists. The scan flip-flops have only an inverting output, so a chain
+inverts its data once for each flip-flop, and your patterns must allow for
+it. Hold core_rst_n and reg_rst_n high during shift, because with scan_mode
+at 1 they act on the logic directly. The order of each chain is in the
+netlist.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below into build/handoff, one folder for
-each level, from the routed databases. In this revision the tile is routed
-and the top is not, so the target stops at the top. You need the tile's
-netlist and parasitics as well as the top's, because the top netlist
-instantiates mvu_tile four times. The constraint files source sdc.tcl of
-the signoff tool, which computes the port budgets' reference from the clock
-tree, so keep that file beside them.
+``make handoff`` writes the views below into build/handoff, one folder for
+each level. The views at hand are those of run route_r5_top with the tile of
+route_r5. You need the tile's netlist and parasitics as well as the top's,
+because the top netlist instantiates mvu_tile four times. The constraint
+files source sdc.tcl of the signoff tool, which computes the budgets'
+reference from the clock tree, so keep that file beside them.
 
 ===========  ===========================================================================
 View         Content
 ===========  ===========================================================================
 GDS          layout of mvu_top with the four tiles and the memories merged in
-LEF          abstract of mvu_top: outline, pins, routing obstructions and power straps
-Liberty      timing model of mvu_top for each corner: SS (0.63 V, 100 C), TT (0.70 V,
-             25 C) and FF (0.77 V, 0 C)
+LEF          abstract of mvu_top: outline, pins, obstructions and the M9 supply straps
+Liberty      timing model of each level at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+             FF (0.77 V, 0 C)
 Netlist      Verilog netlists of mvu_top and mvu_tile after routing, with scan
 SPEF         extracted parasitics of mvu_top and mvu_tile (ASAP7 has one set of RC
              rules, which serves every corner)
-SDC          constraints of mvu_top and mvu_tile for the func and shift modes
+SDC          constraints of both levels for the func and shift modes
 ===========  ===========================================================================
 
-The memories' Liberty models have one typical corner, so any timing on a
-memory path is an estimate at every corner.
+Estimates
+---------
+
+The memories' Liberty models have one typical corner, and their power is
+only the IR assumption above and what their Liberty states, so these figures
+are estimates at every corner:
+
+- setup and hold slack on every path into or out of a memory, in the tiles
+  and in the top (the constraints derate the memories by 10% instead of 5%
+  for this reason);
+- the skew of 94.0 ps, whose earliest sink is a tile memory's clock pin;
+- every power and IR drop figure above.
+
+The port slacks, the insertion delay of 492.3 ps (latest sink a register)
+and the scan figures touch no memory.
+
+Open items
+----------
+
+The sign-off run of route_r5_top ended SIGNOFF FAIL. Its misses stand below.
+A scripted ECO stage on the routed top (run eco_r5_top) answers them but has
+not finished, so none of them is shown repaired.
+
+.. list-table:: Sign-off misses
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Check
+     - Miss
+     - Run
+   * - electrical
+     - 77 pins over the 320-ps slew limit at SS (worst 1.399 ns), most of
+       them on the 48 loads of a NAND2x1 of scan_mode, whose output carries
+       76.9 fF against 46.08 fF in shift mode
+     - route_r5_top
+   * - slack
+     - hold at FF misses by 0.9 ps on one scan path inside the top, in both
+       modes
+     - route_r5_top
+   * - clocks
+     - clock slew of 88.2 ps against 60 ps at TT on 18 pins
+     - route_r5_top
+   * - ir
+     - 3.23% on VDD and 2.86% on VSS against the top's 2.5%
+     - route_r5_top
+   * - drc
+     - 8 markers of M6.W.3 and M7.W.3 at line ends of the clock trunk, whose
+       wires are twice the minimum width
+     - route_r5_top

@@ -185,6 +185,12 @@ T4 hold no carry-propagate adder, and T6 holds only the accumulator's.
 psum_valid is high for one cycle per pass, seven cycles after the chunk that
 carried ctl_last was captured at T0.
 
+Each stage clock runs only for a chunk. The clock of stage Tk (k = 1 to 6)
+runs at an edge only when a chunk enters that stage, k - 1 edges after the
+chunk's weight read at T1, and the clock of T7 only when it registers the
+sums of a pass. The stage clocks therefore stop in padding cycles and
+between passes. While the tile is in reset, every stage clock runs.
+
 Tile pins
 ~~~~~~~~~
 
@@ -300,7 +306,10 @@ intercept) folded into the array, so its final add falls in the next stage.
   and the memory returns the word. The buffer memories are single-port, so
   the read needs a cycle of its own after the write.
 - Broadcast register and tile input register (1 each). The chunk is
-  registered in the spine and captured at T0.
+  registered in the spine and captured at T0. The sequencer reads only the
+  active buffer, and only for a chunk that it broadcasts, so every tile
+  reads its weight word three edges after the buffer read. The idle buffer
+  is only written.
 
 The limit is 30 cycles, which leaves a margin of 7. If timing closure needs
 another stage in the loop, each stage costs one cycle of that margin and one
@@ -947,7 +956,10 @@ checks the two against the relation in "Step time" above. All runs together
 must stay under 40 seconds.
 
 Mutants that survive the bench get a better test. Those that are left
-change no port under any legal stimulus, so no test can catch them:
+break only the clock and memory rules above ("Tile pipeline", "Loop
+pipeline") and change no port under any legal stimulus. The testbench sees
+the engine at its ports alone, as sign-off's bench rules require, so no
+test can catch them:
 
 - the top's vector buffer bank 1 enable held at 1 adds reads that nothing
   captures, because the sequencer takes a word only one edge after an
