@@ -225,5 +225,6 @@ unexport RUN
 handoff: tile-abstract top-abstract
 	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff.py --out $(HANDOFF) $(if $(RUN),--run $(RUN))
 
-signoff: tile-abstract top-eco
+# The script builds the top (make top-eco) while the tile's sign-off runs
+signoff: tile-abstract
 	$(PROJECT_ROOT)/scripts/signoff.sh

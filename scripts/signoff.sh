@@ -5,13 +5,16 @@
 # checks on the routed results: scan shift through every chain, flat timing
 # with clock insertion and skew, the Vt split, the floorplan targets and the
 # four-state reset simulation. Every step runs even after a failure, and the
-# last line counts them. `make signoff` builds both levels first.
+# last line counts them. `make signoff` builds the tile first and calls this
+# script, which builds the top itself.
 #
-# Two lanes run side by side: the tile's sign-off (8 jobs) and then the
-# top's (12 jobs), and the own checks one after another. Flat timing reads
-# both sign-off runs' netlists and parasitics, so it runs after them. Each
-# step writes build/owncheck/logs/STEP.log and STEP.rc; the logs are printed
-# in order at the end, and a step without a status of 0 counts as failed.
+# The tile's sign-off (4 jobs) runs while the top is built, since it needs
+# only the tile. The top's sign-off (14 jobs) follows the top's build and the
+# tile's verdict, which its levels check reads; the own checks run beside
+# it. Flat timing reads both sign-off runs' netlists and parasitics, so it
+# runs last. Each step writes build/owncheck/logs/STEP.log and STEP.rc; the
+# logs are printed in order at the end, and a step without a status of 0
+# counts as failed.
 set -u
 cd "$(dirname "$0")/.."
 export PROJECT_ROOT=$PWD
@@ -57,14 +60,21 @@ own_checks() {
   run_step fourstate tests/fourstate.sh
 }
 
-# Sign-off command on the tile, then on the top, beside the own checks. The
-# top's run comes second because its levels check needs the tile's verdict
-# on the same GDS: run side by side, the top's run found none.
-signoff_runs() {
-  run_step tile-signoff signoff run signoff/mvu_tile.toml -j 8 "${record[@]}"
-  run_step top-signoff signoff run signoff/mvu_top.toml -j 12 "${record[@]}"
+# Tile sign-off beside the top's build, then the top's sign-off beside the
+# own checks
+run_step tile-signoff signoff run signoff/mvu_tile.toml -j 4 "${record[@]}" &
+tile_lane=$!
+run_step top-build make --no-print-directory top-eco
+wait $tile_lane
+top_signoff() {
+  if [ "$(cat $logs/top-build.rc)" = 0 ]; then
+    run_step top-signoff signoff run signoff/mvu_top.toml -j 14 "${record[@]}"
+  else
+    echo "make top-eco failed" > $logs/top-signoff.log
+    echo 1 > $logs/top-signoff.rc
+  fi
 }
-signoff_runs &
+top_signoff &
 own_checks &
 wait
 
@@ -75,10 +85,14 @@ run_step flat-timing python3 scripts/flat_timing.py --threads 8 --out $out/flat
 passed=0
 failed=0
 failures=""
-for name in tile-signoff top-signoff tile-scan top-scan flat-timing vt-report \
+for name in top-build tile-signoff top-signoff tile-scan top-scan flat-timing vt-report \
   scan-selftest vt-selftest flat-selftest floorplan-check fourstate; do
   echo "signoff: === $name: $(cat $logs/$name.command 2>/dev/null)"
-  cat $logs/$name.log 2>/dev/null || echo "signoff: no log for $name"
+  if [ $name = top-build ]; then
+    tail -n 40 $logs/$name.log 2>/dev/null || echo "signoff: no log for $name"
+  else
+    cat $logs/$name.log 2>/dev/null || echo "signoff: no log for $name"
+  fi
   if [ "$(cat $logs/$name.rc 2>/dev/null)" = 0 ]; then
     passed=$((passed + 1))
     echo "signoff: $name passed ($(cat $logs/$name.seconds) s)"

@@ -29,7 +29,8 @@ top-help:
 	@echo "make top-route        detailed route and fill cells"
 	@echo "make top-final        final report with extracted parasitics, and GDS"
 	@echo "make top-eco          ECO on the routed top, its final report and GDS (variant eco)"
-	@echo "make top-bumps        bump source patches for sign-off, from the grid after the ECO"
+	@echo "make top-bumps        bump source patches for sign-off, from the grid of the floorplan"
+	@echo "make top-ir           static IR drop of the placed top, the flow's estimate of sign-off's"
 
 top-synth: libs
 	@mkdir -p $(TOP)
@@ -138,6 +139,19 @@ do-top-final:
 	  run RUN_SCRIPT=$(TOP_FLOW)/clock_slew.tcl RUN_LOG_NAME_STEM=6_final_clock_slew_tt
 	cat $(TOP)/reports/asap7/mvu_top/base/6_final_clock_tree.txt $(TOP)/reports/asap7/mvu_top/base/6_final_timing.txt
 	head -4 $(TOP)/reports/asap7/mvu_top/base/6_final_clock_slew_tt.txt
+
+# Static IR drop of the placed top, before routing (ir_check.tcl): the
+# logic at the workload power of run route_r5_top spread by area, each tile
+# at its own sign-off run's power (run route_r5), sign-off's resistances
+# and the bump sources of bumps.toml
+TOP_IR_SETTINGS := IR_LOGIC_MW=7.5 IR_TILE_MW=60.71 IR_LIMIT_PCT=2.5 \
+  IR_BUMPS=$(TOP_FLOW)/bumps.toml IR_REPORT=$(TOP)/reports/asap7/mvu_top/base/3_place_ir.txt
+
+.PHONY: top-ir
+top-ir: top-place
+	$(TOP_ORFS) FLOW_VARIANT=ir CORNERS=typical IR_DB=$(TOP_RESULTS)/3_place.odb $(TOP_IR_SETTINGS) \
+	  run RUN_SCRIPT=$(TOP_FLOW)/ir_check.tcl RUN_LOG_NAME_STEM=3_place_ir
+	cat $(TOP)/reports/asap7/mvu_top/base/3_place_ir.txt
 
 # Sign-off's bump sources follow the M9 straps, so write them again after
 # any change to the outline or the grid, and commit the file. The grid is
