@@ -167,6 +167,37 @@ router's count. A dash means that the stage was not reached.
      - 729 after the second pass (1,365 after the first); DRT-1231, routed again, stopped
      - 62 cells changed, 105 nets routed again, M8/M9 straps added
 
+   * - route_r6_top (first attempt)
+     - 1b8ad1e with CTS_CLUSTER_DIAMETER 25
+     - mvu_top
+     - clock tree, stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - skew 82.1 ps before repair (63.3 in route_r5_top); grid estimate 2.62% at an 8.8-um M8/M9 pitch
+   * - route_r6_top
+     - c425a78
+     - mvu_top
+     - global route
+     - 0 (+2.9, flow)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - --
+     - 4,669 hold buffers; IR estimate 1.92% VDD, 1.84% VSS (placed); clock slew at TT 37.0 ps
+   * - route_d45_top
+     - c425a78 with PLACE_DENSITY 0.45
+     - mvu_top
+     - clock tree, stopped
+     - -0.2 (flow, tree stage)
+     - --
+     - --
+     - --
+     - --
+     - setup +11.2 ps placed (+74.2 at 0.60); insertion 598 ps, skew 114 ps; 5,099 hold buffers
+
 Records:
 
 - trial_r4.rst: the first synthesis and placement of both levels at
@@ -185,3 +216,6 @@ Records:
   make signoff run.
 - eco_r5_top.rst: the ECO stage on the routed top, its supply strap
   estimate and its runs.
+- route_r6_top.rst: the top rebuilt with the ECO's answers in the base
+  flow, the new grid and its IR estimate, the clock gates spread at the die
+  centre, and its routing.

@@ -1,0 +1,160 @@
+Top route, sixth revision
+=========================
+
+Run route_r6_top rebuilds the top from synthesis with the answers to the
+misses of route_r5_top's sign-off run (route_r5_top.rst) folded into the
+base flow, instead of an ECO on the routed database (eco_r5_top.rst). The
+tile is that of run route_r5, unchanged. The flow files are those of
+commits 1b8ad1e and c425a78, and the bump points of cd3b2fe.
+
+Power grid
+----------
+
+Sign-off's ir check of route_r5_top read 3.23% on VDD at the cell memory,
+but it counted the four tiles at no power, because its levels check had
+found no verdict of the tile's run. With a verdict, sign-off counts each
+tile at its own run's power, 60.7 mW (run route_r5). The flow now has an
+estimate of sign-off's check (flow/mvu_top/ir_check.tcl, ``make top-ir``)
+with sign-off's resistances, the bump patches of bumps.toml and that
+power. It reproduces sign-off's figures on route_r5_top when the tiles are
+left at zero (3.23% VDD, 2.86% VSS at the cell memory), and with the tiles
+counted gives:
+
+=====================================  =========  =========  ======================
+M8 and M9 straps of each net           VDD        VSS        Worst point
+=====================================  =========  =========  ======================
+1.6 um on a 17.6-um pitch (route_r5)   4.98%      4.50%      inside u_tile_1, u_tile_2
+1.6 um on an 8.8-um pitch              2.62%      2.53%      inside u_tile_0, u_tile_2
+1.8 um on a 6.0-um pitch               1.92%      1.84%      inside u_tile_0, u_tile_2
+=====================================  =========  =========  ======================
+
+The first row is the routed top of route_r5_top; the other two are the
+placed top of a first attempt at this run, stopped in its tree stage, with
+its grid made again by pdngen. The specification derives the last grid
+("Power grid"): most of the drop is spread along M8 and M9, in proportion
+to the ratio of strap pitch to width, which the last grid brings from 11 to
+3.3. Each memory also has a grid of its own (M5 every 1.08 um, M6 every
+2.7 um, M7 every 2.72 um). ``make top-ir`` on the placed top of this run
+gives the same 1.92% and 1.84%.
+
+Clock tree
+----------
+
+The first attempt set the tree builder's sink clusters to 25 um and 20
+sinks. Its skew before repair rose from 63 to 82 ps, since the tree of
+u_loop.g_stage[1] (364 registers) then spread over 79 ps, and it was
+stopped. This run keeps the builder's clusters and mends the leaves after
+the tree instead (post_cts.tcl):
+
+- 18 leaves whose registers spanned more than 60 um (half perimeter) were
+  split at their widest gap, and 2 leaf buffers that stood more than 60 um
+  from their registers moved to them. route_r5_top's 18 clock pins over
+  60 ps at TT were on such leaves.
+- The tree builder moves every clock gate to the centre of its registers,
+  which put the register file's 32 entry gates, and their trees' root
+  buffers, on one spot near (195, 114) um. Each gate now gets a free slot
+  of its own on a 4.32-um grid, nearest to where the builder put it, and its
+  root buffer beside it: 57 of 83 gates moved.
+- Gates on one net in the same 10-um square that ask for the same number
+  of balance pads share one chain of pads.
+- The trunk rule draws M6 and M7 at three times the minimum width (twice
+  was an even multiple, which the deck refuses); the tree stage stops on an
+  even multiple.
+
+=============================  ==================  ==================
+Tree stage (flow's report)     route_r5_top        route_r6_top
+=============================  ==================  ==================
+balance pads                   293                 127
+insertion, skew after repair   569.2 ps, 65.6 ps   541.7 ps, 50.0 ps
+hold endpoints, buffers        1,130, 907          4,881, 4,527
+setup, hold (slow, fast)       +18.5, +13.1 ps     +13.2, +15.4 ps
+stage time                     43 min              14 min
+=============================  ==================  ==================
+
+The hold margin is now 20 ps (15 in route_r5_top), because route_r5_top's
+one hold miss lost 16 ps between global and detailed routing. Most of the
+extra hold buffers are on scan shift paths between neighbouring registers,
+whose slack lies between 15 and 20 ps.
+
+Die centre
+----------
+
+In the 13 x 7 um window at (190 to 203, 109 to 116) um where route_r5_top's
+detailed routing stalled, the placed top after the tree holds:
+
+=====================  ==============  ==============
+Window                 route_r5_top    route_r6_top
+=====================  ==============  ==============
+cells                  517             414
+cell area of 91 um2    77.2 um2        58.2 um2
+ICGx5 gates            30              7
+BUFx8 root buffers     31              7
+BUFx4 balance pads     104             9
+=====================  ==============  ==============
+
+.. image:: centre_density_r5_top.png
+   :width: 45%
+
+.. image:: centre_density_r6_top.png
+   :width: 45%
+
+Placement density after the tree stage in 3-um bins over 170 to 230 x 90
+to 140 um (flow/common/area_picture.tcl), route_r5_top on the left,
+route_r6_top on the right. The dense block of about 10 x 8 um at the
+register file's entry gates is gone.
+
+Global route
+------------
+
+Global routing took 20 minutes (72 in route_r5_top). After its extra
+iterations it took the non-default rule off three clock nets
+(clknet_0_u_loop.u_reduce.column_clk and the branch nets of u_tile_0 and
+u_tile_1) and ended with no overflow::
+
+   Total          3513521        699663           19.91%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 497636 um
+
+The flow's report at global route: setup +2.9 ps at the slow corner, hold
++20.0 ps at the fast one, insertion 517.5 ps and skew 57.5 ps (tiles at
+their clock pin plus 232.9 ps), 142 more hold buffers. The clock slew
+report at TT (clock_slew.tcl, wires estimated from placement) gives 37.0 ps
+at worst over 7,198 register clock pins, none over 50 ps.
+
+A lower placement density was tried beside the detailed route, to spread
+the spine's cells and ease the router's pin access (run route_d45_top,
+PLACE_DENSITY 0.45 instead of 0.60, in a work area of its own). Setup after
+placement fell from +74.2 to +11.2 ps, and the tree stage gave 598 ps of
+insertion, 114 ps of skew and -0.2 ps of setup with 5,099 hold buffers, so
+it was stopped and not adopted.
+
+Detailed route
+--------------
+
+Detailed routing ran on 13 threads from 08:11. Its passes, against
+route_r5_top's:
+
+=====  ===========================  ===========================
+Pass   route_r5_top                 route_r6_top
+=====  ===========================  ===========================
+0      19,453, 36 min               20,151, 31 min
+1      3,210, 53 min                3,270, 47 min
+2      2,256, 46 min                2,177, 38 min
+3      136, 28 min                  124, 29 min
+4      25, 19 min                   14, 11 min
+5      14, 38 min, one worker       4, 19 min
+=====  ===========================  ===========================
+
+The first four passes cost what they cost before: they work through every
+window of the die, and the violations after the first pass are spread
+over it (5,424 M2 end-of-line keep-out, 2,836 M2 rechecks and 1,775 M2
+shorts of 20,151). The centre changed the tail: the 14 violations left
+after pass 4 are on M5 to M7 (metal spacing, a short and end-of-line on M6,
+cut spacing on V5 and V6), not on the register file's M3 and M4.
+
+The four left after pass 5 are all on the root nets of the register file's
+entry trees (clknet_0_u_regfile.g_entry[19], [25] and [30]) near (200 to
+204, 119 to 121) um, on M5 to M7: metal spacing on each layer and a V5
+cut spacing. The gates and their root buffers now stand apart, but each
+root net still runs to four branch buffers at the same four points over
+the register file, on the clock layers alone (M5 to M7) and with the tree
+builder's double-spacing rule, so the 32 root nets still meet there.
