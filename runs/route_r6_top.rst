@@ -130,8 +130,9 @@ it was stopped and not adopted.
 Detailed route
 --------------
 
-Detailed routing ran on 13 threads from 08:11. Its passes, against
-route_r5_top's:
+Detailed routing ran on 13 threads from 08:11 and ended with no violation
+after eight passes, in 3 h 42 min (detailed_route alone; 4 h 28 min in
+route_r5_top). Its passes, against route_r5_top's:
 
 =====  ===========================  ===========================
 Pass   route_r5_top                 route_r6_top
@@ -141,7 +142,10 @@ Pass   route_r5_top                 route_r6_top
 2      2,256, 46 min                2,177, 38 min
 3      136, 28 min                  124, 29 min
 4      25, 19 min                   14, 11 min
-5      14, 38 min, one worker       4, 19 min
+5      14, 38 min, one worker       4, 19 min, one worker
+6      2, 17 min                    4, 17 min, one worker
+7      2, 7 min                     0, 28 min
+8      0, 23 min
 =====  ===========================  ===========================
 
 The first four passes cost what they cost before: they work through every
@@ -157,4 +161,14 @@ entry trees (clknet_0_u_regfile.g_entry[19], [25] and [30]) near (200 to
 cut spacing. The gates and their root buffers now stand apart, but each
 root net still runs to four branch buffers at the same four points over
 the register file, on the clock layers alone (M5 to M7) and with the tree
-builder's double-spacing rule, so the 32 root nets still meet there.
+builder's double-spacing rule, so the 32 root nets still meet there. The
+router cleared them in passes 6 and 7.
+
+The 2-hour target for the top's detailed routing is missed. The first four
+passes took 2 h 5 min, as in route_r5_top, because they work through every
+window of the die. Passes 5 and 6 ran on one worker, 19 and 17 minutes,
+each inside the 20-minute bound for a tail but 36 minutes together. The next attempt should take the tree
+builder's spacing rule off the entry trees (the trunk keeps its own rule)
+or open M4 to the clock, and lower the hold buffers (4,669 at the 20-ps
+margin against 907 at 15 ps in route_r5_top, most on scan shift paths),
+judged at global route.

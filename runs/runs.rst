@@ -187,6 +187,16 @@ router's count. A dash means that the stage was not reached.
      - 0
      - --
      - 4,669 hold buffers; IR estimate 1.92% VDD, 1.84% VSS (placed); clock slew at TT 37.0 ps
+   * - route_r6_top
+     - c425a78
+     - mvu_top
+     - detailed route
+     - --
+     - --
+     - --
+     - --
+     - 0 after eight passes (20,151 after the first), 3 h 42 min
+     - 402 mm of wire, 605,020 vias
    * - route_d45_top
      - c425a78 with PLACE_DENSITY 0.45
      - mvu_top

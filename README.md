@@ -42,7 +42,7 @@ which sign-off has not read yet.
 | | | 37.0 ps at worst, wires estimated (flow, global route) | route_r6_top |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.41% (sign-off); top 3.23% VDD with the tiles counted at no power (sign-off, missed) | route_r5, route_r5_top |
 | | | top 1.92% VDD, 1.84% VSS with the tiles at 60.7 mW each (flow's estimate, placed) | route_r6_top |
-| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 4 h 28 min (route_r5_top); over 3 h, still in its sixth pass on one worker (route_r6_top, missed) | route_r5_top, route_r6_top |
+| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 3 h 42 min, 0 violations after 8 passes; passes 5 and 6 on one worker, 19 and 17 min (missed; 4 h 28 min in route_r5_top) | route_r6_top, c425a78 |
 | make signoff from an empty build/ | <= 6 h on 15 cores | not run | |
 | Tile cells | about 25,000 | 19,025 logic cells routed (20,314 placed with scan) | route_r5, place_r5 |
 | Top's own cells | about 18,000 | 53,905 routed (49,666 placed) | route_r5_top, place_r5 |
@@ -82,11 +82,13 @@ signoff/pending (runs/route_r5_top.rst):
   the tree builder had put on one spot at the die centre with their root
   buffers and balance pads, now stand on slots of their own, and gates near
   each other share pads. Global route took 20 minutes with no overflow.
-  Detailed routing was still in its sixth pass when this was written, so
-  there is no GDS, final report or sign-off run of route_r6_top yet.
+  Detailed routing ended with no violation after 3 h 42 min. Its final
+  report and GDS were being written when this was written, and no ECO or
+  sign-off run has read route_r6_top yet.
 - Detailed routing of the top still costs more than its 2-hour target: the
   first four passes took 2 h (as in route_r5_top), because they work
-  through every window of the die. A lower placement density made timing
+  through every window of the die, and the last violations sat on the
+  register file's entry tree root nets on M5 to M7. A lower placement density made timing
   worse and was not adopted (run route_d45_top).
 - `make signoff` from an empty build/ has not been timed. It now builds the
   top inside scripts/signoff.sh while the tile's sign-off runs.
