@@ -172,3 +172,21 @@ builder's spacing rule off the entry trees (the trunk keeps its own rule)
 or open M4 to the clock, and lower the hold buffers (4,669 at the 20-ps
 margin against 907 at 15 ps in route_r5_top, most on scan shift paths),
 judged at global route.
+
+Final report
+------------
+
+Fill, the final report with extracted parasitics at both corners, and the
+GDS took about 10 minutes (``make top-final``). The flow's final report::
+
+   slow setup core_clk   +14.2 ps    fast hold core_clk   +14.1 ps
+   slow setup reg_clk    +4998.9 ps  fast hold reg_clk    +19.3 ps
+   insertion 462.5 ps, skew 53.1 ps over every core_clk sink, tiles at
+   their clock pin plus 232.9 ps (6_final_clock_tree.txt)
+   pins 7198  worst 48.5 ps at u_loop.g_row[2].u_pwl.value[3]$_DFF_P_/CLK
+   bound 50.0 ps  over 0 on 0 nets (6_final_clock_slew_tt.txt, extracted)
+
+Against route_r5_top's final report (+7.0 ps setup, -0.9 ps hold, 492 ps
+and 72 ps), setup and hold both pass with margin and every register clock
+pin is within 50 ps at TT. Neither the ECO stage, sign-off nor flat timing
+has read this database yet.

@@ -29,7 +29,7 @@ which sign-off has not read yet.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); top with its tiles, flat: setup +7.0 ps, hold -0.9 ps (one endpoint, missed) | route_r5, route_r5_top |
-| | | top at global route: setup +2.9 ps, hold +20.0 ps (flow) | route_r6_top |
+| | | routed top: setup +14.2 ps, hold +14.1 ps (flow's final report, extracted) | route_r6_top |
 | LSTM step, 64 units, 64-element input | <= 300 cycles | 237 | bench workload, commit 871ef18 |
 | Recurrent loop | <= 30 cycles | 23 (24 when a step's last unit is fifth in its pass) | bench workload |
 | SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT); top 0 (42,426 RVT, 11,479 LVT), both routed | route_r5, route_r5_top |
@@ -39,7 +39,7 @@ which sign-off has not read yet.
 | Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation of the routed databases | route_r5, route_r5_top |
 | Insertion delay, skew | <= 595 ps, <= 100 ps | 492.3 ps and 94.0 ps over all 16,016 core_clk sinks, tiles included (flat) | route_r5_top |
 | Clock slew at TT | 60 ps | 88.2 ps on 18 pins (sign-off, missed) | route_r5_top |
-| | | 37.0 ps at worst, wires estimated (flow, global route) | route_r6_top |
+| | | 48.5 ps at worst, none over 50 ps (flow's report, extracted) | route_r6_top |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.41% (sign-off); top 3.23% VDD with the tiles counted at no power (sign-off, missed) | route_r5, route_r5_top |
 | | | top 1.92% VDD, 1.84% VSS with the tiles at 60.7 mW each (flow's estimate, placed) | route_r6_top |
 | Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 3 h 42 min, 0 violations after 8 passes; passes 5 and 6 on one worker, 19 and 17 min (missed; 4 h 28 min in route_r5_top) | route_r6_top, c425a78 |
@@ -82,9 +82,10 @@ signoff/pending (runs/route_r5_top.rst):
   the tree builder had put on one spot at the die centre with their root
   buffers and balance pads, now stand on slots of their own, and gates near
   each other share pads. Global route took 20 minutes with no overflow.
-  Detailed routing ended with no violation after 3 h 42 min. Its final
-  report and GDS were being written when this was written, and no ECO or
-  sign-off run has read route_r6_top yet.
+  Detailed routing ended with no violation after 3 h 42 min, and the
+  flow's final report gives setup +14.2 ps, hold +14.1 ps, every register
+  clock pin within 50 ps at TT, 462.5 ps of insertion and 53.1 ps of
+  skew. No ECO, sign-off run or flat timing has read route_r6_top yet.
 - Detailed routing of the top still costs more than its 2-hour target: the
   first four passes took 2 h (as in route_r5_top), because they work
   through every window of the die, and the last violations sat on the
