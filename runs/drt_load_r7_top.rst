@@ -1,0 +1,132 @@
+Run drt_load_r7_top: the top's routing load, judged at global route
+=====================================================================
+
+An experiment on the top, started from run route_r6_top's databases on
+the flow of commit 2e4f1d3 with four changes given on make's command line
+and in the hook scripts of flow/mvu_top/experiments (drt_load_resize.tcl,
+drt_load_cts.tcl, drt_load_grt.tcl) and flow/mvu_top/port_buffers.tcl.
+The experiment ran beside the sign-off of route_r6_top, on 3 or 4 threads
+(the flow's stages run global routing on 13), so its run times are not the
+flow's.
+
+Why
+---
+
+Two things cost time after route_r6_top was routed:
+
+- Its detailed routing took 3 h 42 min against the 2-hour target. The
+  first pass found 20,151 violations, 11,440 of them on M2 (5,424
+  end-of-line keep-out, 2,836 rechecks, 1,775 shorts) and 4,955 on M3,
+  while global routing had used 28% of M2, 30% of M3, 17% of M4, 18% of M5
+  and 6% of M6 and M7 (stock adjustment 0.25 on every layer). The first
+  three passes rip up every window, so their cost follows how crowded the
+  guides are beside the cells' pins. The last passes worked on the root
+  nets of the register file's entry trees, which the tree builder draws
+  with its own double-spacing rule (86 rules on 172 nets), on the clock
+  layers alone (M5 to M7).
+- The ECO stage found three pins over the 320-ps slew limit at the slow
+  corner in the routed top (input224/A 343.8 ps, output330/Y 327.3 ps,
+  input226/A 326.0 ps: the port buffers of scan_in[4], scan_out[0] and
+  scan_in[6]), inserted three buffers and so had to route the whole top
+  again (passes of 44 to 49 minutes). Global placement had pulled the
+  port buffers to their loads: 44 of them stood over 100 um from their
+  ports, up to 173 um, so the port's own net ran that far on the driver
+  that the constraints assume at the port.
+
+Changes
+-------
+
+1. Port buffers beside their ports (port_buffers.tcl, from the placement
+   stage's design repair): each buffer that is the only cell on a port's
+   net moves to its port, 1 um inside the core, before design repair, which
+   then buffers the buffer's own long net. 358 moved, the farthest by
+   166.2 um.
+2. The tree builder without its own non-default rule (-apply_ndr none);
+   the trunk and branches keep clock_tree.tcl's rule.
+3. Clock nets routed from M4 (MIN_CLK_ROUTING_LAYER = M4 in place of M5).
+   M4 has M5's width and pitch; the leaves reach the registers' pins with
+   one via stack less.
+4. Global routing adjustments of 0.5 on M2, 0.4 on M3, 0.25 on M4, 0.2 on
+   M5 and 0.15 on M6 and M7, in place of 0.25 on every layer, so that
+   global routing leaves the detailed router room on M2 and M3 and uses
+   the upper layers.
+
+Run drt_load_r7a_top had changes 2 to 4 from route_r6_top's placed
+database; drt_load_r7_top had all four from its global placement.
+
+Results
+-------
+
+Placement (drt_load_r7_top): every port buffer now within 8 um of its port
+(the scan_mode port's net keeps one repeater 50 um in, which design repair
+added); design repair inserted 51 buffers on 25 nets (24 on 12 in
+route_r6_top); setup +75.0 ps, hold +2.7 ps with ideal clocks (+74.2 and
++2.7 in route_r6_top); largest legalization move 6.8 um.
+
+Clock tree: insertion 544.5 ps and skew 55.5 ps over 7,112 core_clk sinks
+after repair (route_r6_top and drt_load_r7a_top: 541.7 and 50.0 ps); 4,471
+hold buffers (4,527).
+
+Global route, with the congestion report's usage by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Overflow
+     - Wire (mm)
+     - Setup (ps)
+     - Hold (ps)
+   * - route_r6_top
+     - 28.0%
+     - 30.4%
+     - 17.2%
+     - 18.3%
+     - 6.6%
+     - 6.4%
+     - 0
+     - 497.6
+     - +2.9
+     - +20.0
+   * - drt_load_r7a_top
+     - 32.9%
+     - 32.8%
+     - 22.0%
+     - 22.3%
+     - 6.5%
+     - 8.9%
+     - 0
+     - 499.1
+     - +4.1
+     - +20.0
+   * - drt_load_r7_top
+     - 33.5%
+     - 33.1%
+     - 21.6%
+     - 22.3%
+     - 6.3%
+     - 8.7%
+     - 0
+     - 499.2
+     - +1.0
+     - +20.0
+
+The percentages are of each layer's capacity after its adjustment, so the
+demand itself shows the shift: M2 from 177,286 to 140,902 tracks, M3 from
+249,742 to 208,169, M4 from 106,740 to 134,443 and M5 from 111,912 to
+136,853 (drt_load_r7_top against route_r6_top), with 0.3% more wire.
+Global routing disabled the non-default rule on two nets (the branches to
+tiles 0 and 1), three in route_r6_top. The flow's clock slew report at TT
+on drt_load_r7a_top's global route (wires estimated from placement) gives
+37.0 ps at worst, as in route_r6_top. Setup and hold are the flow's, with
+wires estimated from global routing.
+
+Detailed routing has not run on either database: it needs the machine's
+cores for 2 to 4 hours and could not run beside route_r6_top's ECO and
+sign-off.
