@@ -36,8 +36,16 @@ run_step() {
   echo "signoff: $name finished with status $status ($((SECONDS - start)) s)"
 }
 
+# The top as the ECO stage leaves it (make top-eco), or with
+# SIGNOFF_TOP_VARIANT=base as the flow routed it (make top-final)
+variant=${SIGNOFF_TOP_VARIANT:-eco}
+case $variant in
+  eco) top_target=top-eco ;;
+  base) top_target=top-final ;;
+  *) echo "signoff: SIGNOFF_TOP_VARIANT is eco or base, not $variant"; exit 2 ;;
+esac
 tile_results=build/mvu_tile/results/asap7/mvu_tile/base
-top_results=build/mvu_top/results/asap7/mvu_top/eco
+top_results=build/mvu_top/results/asap7/mvu_top/$variant
 
 # With SIGNOFF_RECORD=1 the figures go to runs/signoff.csv.
 record=()
@@ -64,13 +72,13 @@ own_checks() {
 # own checks
 run_step tile-signoff signoff run signoff/mvu_tile.toml -j 4 "${record[@]}" &
 tile_lane=$!
-run_step top-build make --no-print-directory top-eco
+run_step top-build make --no-print-directory $top_target
 wait $tile_lane
 top_signoff() {
   if [ "$(cat $logs/top-build.rc)" = 0 ]; then
-    run_step top-signoff signoff run signoff/mvu_top.toml -j 14 "${record[@]}"
+    run_step top-signoff signoff run signoff/mvu_top.toml -D variant=$variant -j 14 "${record[@]}"
   else
-    echo "make top-eco failed" > $logs/top-signoff.log
+    echo "make $top_target failed" > $logs/top-signoff.log
     echo 1 > $logs/top-signoff.rc
   fi
 }

@@ -4,10 +4,15 @@ design = "design.json"
 # The top holds four tiles and five times their cells: longer time-outs
 patience = 3
 
+# The routed top after its ECO stage (make top-eco); -D variant=base reads
+# the flow's own routed top before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/mvu_top/results/asap7/mvu_top/base/1_2_yosys.v"
-odb = "build/mvu_top/results/asap7/mvu_top/eco/6_final.odb"
-gds = "build/mvu_top/results/asap7/mvu_top/eco/6_final.gds"
+odb = "build/mvu_top/results/asap7/mvu_top/$variant/6_final.odb"
+gds = "build/mvu_top/results/asap7/mvu_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

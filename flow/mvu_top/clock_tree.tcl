@@ -237,8 +237,14 @@ lappend tap_nets [$register_net getName]
 # splits it at spaces and reads the names as the database spells them. It
 # also skips a net whose driver is one of its own buffer cells, so
 # CLOCK_TAP_CELL must stay out of CLOCK_TREE_CELLS.
+#
+# The tree builder draws its nets at the default rule (-apply_ndr none). Its
+# own rule, double spacing on every root net, put 172 nets on 86 rules, and
+# the last passes of detailed routing worked on the register file's entry
+# tree roots that it had drawn so (runs/route_r6_top.rst). The trunk and
+# branches keep the rule above.
 set ::env(CTS_ARGS) [list -clk_nets [join $tap_nets " "] -sink_clustering_enable \
-  -buf_list $::env(CLOCK_TREE_CELLS)]
+  -buf_list $::env(CLOCK_TREE_CELLS) -apply_ndr none]
 utl::info FLW 9309 "clock tree: [llength $clock_tree::trunk_nets] trunk nets, [llength $tap_nets] tap nets for the tree builder"
 
 # Estimate clock wires on M5, where the tree is routed

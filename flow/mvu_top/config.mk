@@ -54,11 +54,17 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
-# Routing layers: M8 and M9 carry power only. Clock nets use M5 to M7,
-# which puts the trunk on M6 along the mid channel.
+# Routing layers: M8 and M9 carry power only. Clock nets use M4 to M7; the
+# trunk is on M6 along the mid channel. M4 has M5's width and pitch, and
+# leaves reach the registers' pins with one via stack less than from M5
+# (runs/drt_load_r7_top.rst).
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+# Global routing adjustments by layer (pre_global_route.tcl), in place of the
+# platform's 0.25 on every layer: less of M2 and M3, where detailed
+# routing met most of its violations, more of M6 and M7
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.15 M7 0.15
 
 # Placement
 export PLACE_DENSITY = 0.60

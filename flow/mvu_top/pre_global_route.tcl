@@ -7,6 +7,11 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # Let global routing end with overflow at the tile pin bands and at a few
 # clock roots, and leave them to the detailed router. The cells at a tile's
 # edge hold little capacity beside its obstruction, and the clock nets may
-# use only M5 to M7, so about 300 cells there stayed over capacity through
+# use only the upper layers, so about 300 cells there stayed over capacity through
 # 30 extra iterations (about 15 minutes) without converging.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
+
+# Capacity by layer: see GRT_LAYER_ADJUSTMENTS in config.mk
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}

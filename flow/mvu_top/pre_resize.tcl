@@ -9,3 +9,6 @@
 # it at 0 again before timing repair, and before the stage writes its
 # constraints.
 unset_case_analysis [get_ports scan_mode]
+
+# Port buffers beside their ports, before design repair
+source $::env(TOP_FLOW_DIR)/port_buffers.tcl

@@ -59,7 +59,8 @@ do-top-floorplan:
 
 top-place: top-floorplan
 	@$(STAMP) --name top-place --stamp $(TOP)/place.stamp --after $(TOP)/floorplan.stamp \
-	  --files $(TOP_SETTINGS) $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/pre_resize.tcl $(TOP_FLOW)/post_resize.tcl \
+	  --files $(TOP_SETTINGS) $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/pre_resize.tcl $(TOP_FLOW)/port_buffers.tcl \
+	    $(TOP_FLOW)/post_resize.tcl \
 	    $(TOP_FLOW)/post_detail_place.tcl \
 	    $(PROJECT_ROOT)/flow/common/scan.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb \
