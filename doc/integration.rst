@@ -718,9 +718,11 @@ and the scan figures touch no memory.
 Open items
 ----------
 
-The sign-off run of route_r5_top ended SIGNOFF FAIL. Its misses stand below.
-A scripted ECO stage on the routed top (run eco_r5_top) answers them but has
-not finished, so none of them is shown repaired.
+The figures in these notes are those of run route_r5_top. The top was
+rebuilt since (run route_r6_top), and sign-off read its routed database
+without the ECO stage: SIGNOFF OPEN, with every check passed but
+electrical. The table gives the misses of both runs; the next routed top
+will replace the figures of these notes.
 
 .. list-table:: Sign-off misses
    :header-rows: 1
@@ -734,17 +736,32 @@ not finished, so none of them is shown repaired.
        them on the 48 loads of a NAND2x1 of scan_mode, whose output carries
        76.9 fF against 46.08 fF in shift mode
      - route_r5_top
+   * - electrical
+     - 3 pins over the 320-ps slew limit at SS (worst 343.8 ps), all port
+       buffers that placement had put 155 to 170 um from their ports
+       (scan_in[4], scan_out[0], scan_in[6]); the flow now places port
+       buffers beside their ports
+     - route_r6_top
    * - slack
      - hold at FF misses by 0.9 ps on one scan path inside the top, in both
-       modes
+       modes; passes in route_r6_top (setup +14.2 ps, hold +14.1 ps)
      - route_r5_top
    * - clocks
-     - clock slew of 88.2 ps against 60 ps at TT on 18 pins
+     - clock slew of 88.2 ps against 60 ps at TT on 18 pins; passes in
+       route_r6_top
      - route_r5_top
    * - ir
-     - 3.23% on VDD and 2.86% on VSS against the top's 2.5%
+     - 3.23% on VDD and 2.86% on VSS against the top's 2.5%; route_r6_top
+       reads 1.92% and 1.84% with the tiles at their own power
      - route_r5_top
    * - drc
      - 8 markers of M6.W.3 and M7.W.3 at line ends of the clock trunk, whose
-       wires are twice the minimum width
+       wires are twice the minimum width; passes in route_r6_top
      - route_r5_top
+
+Flat timing of route_r6_top with its tiles passes (setup +14.2 ps, hold
++3.8 ps at FF, insertion 462.5 ps, skew 98.9 ps over the 16,016 core_clk
+sinks), but its hold is under the +5 ps margin that the project keeps for
+paths out of a tile: the tile's fast Liberty view reads about 10 ps more
+hold on them than flat timing does. Until that is repaired, budget hold
+on the tiles' outputs from flat timing, not from the view.

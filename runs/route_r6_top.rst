@@ -190,3 +190,92 @@ Against route_r5_top's final report (+7.0 ps setup, -0.9 ps hold, 492 ps
 and 72 ps), setup and hold both pass with margin and every register clock
 pin is within 50 ps at TT. Neither the ECO stage, sign-off nor flat timing
 has read this database yet.
+
+ECO stage
+---------
+
+``make top-eco`` (started by ``make signoff`` at 12:33 on 21 December, 12
+threads) read the routed top with its extracted parasitics. Before it
+changed anything: setup +14.2 ps slow, hold +14.1 ps fast, +26.6 ps
+typical; no clock leaf over 50 ps at TT; three slew violations, the same
+with scan_mode free. Its design repair at a 10% margin inserted three
+buffers on four nets, hold repair at 5 ps found nothing, legalization moved
+no cell, and six nets lost their wires. The three pins are port buffers
+(input224/A of scan_in[4] at 343.8 ps, output330/Y of scan_out[0] at 327.3
+ps, input226/A of scan_in[6] at 326.0 ps at SS, from the flow's final
+report), which global placement had put 155 to 170 um from their ports,
+beside the tiles' scan pins; the port's own net ran that far on the driver
+that the constraints assume at the port.
+
+The ECO's detailed routing works on the whole die:
+
+====  ===========  ==========  ======================================
+Pass  Violations   Minutes     Note
+====  ===========  ==========  ======================================
+0     706          49          every window; 164 on M1, 427 on M2
+1     591          44          every window
+2     590          25
+3     14           27
+4     13           21          one worker
+5     13           24          one worker
+6     --           8, stopped  at 30%, one worker
+====  ===========  ==========  ======================================
+
+The 13 left after pass 4 were metal spacing, end-of-line and a cut
+spacing on M5, V5 and M6, a short on M4 and three rechecks on M1 and M2.
+The stage was stopped at 16:06, 3 h 20 min into its routing, since it could
+no longer end in time for the top's sign-off in this session. Adding three
+buffers costs a whole second route of the top, so the answer belongs in the
+base flow: each port buffer now moves beside its port before the placement
+stage's design repair (flow/mvu_top/port_buffers.tcl), which was placed and
+globally routed in run drt_load_r7_top.
+
+Sign-off
+--------
+
+``signoff run signoff/mvu_top.toml -D variant=base -j 13 --record`` read
+the flow's routed top (base/6_final.odb and .gds) from 16:06 on 21
+December, with the tile's sign-off of the same session (SIGNOFF PASS, run
+route_r5, figures unchanged). It took 50 minutes, drc most of it::
+
+   SIGNOFF OPEN mvu_top (not signed off): 28 passed; open: electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+   electrical  slew/func/SS and slew/shift/SS: 3 pins over; worst
+               input224/A 0.3438 ns, output330/Y 0.3273 ns (at most 0.32)
+   slack       42 of 42 items passed (setup +14.2 ps at SS, hold +14.1 ps
+               at FF, both modes)
+   clocks      16 of 16 items passed
+   ir          VDD 1.92%, VSS 1.84% (the tiles at 60.71 mW each)
+   drc         3 of 3 items passed; the deck ran on 208 of 1,040 windows
+   figures     power 271.69 mW, cell area 7,580.1 um2, wire 402,118 um,
+               30,634 timed endpoints
+
+Every miss of route_r5_top but the slew class is gone, and the grid reads
+in sign-off what the flow's estimate gave on the placed top (1.92% and
+1.84%). The three slew pins are the port buffers that the ECO stage was
+repairing (above).
+
+Flat timing (scripts/flat_timing.py, 8 threads, 14 minutes) on sign-off's
+netlists and parasitics of both levels::
+
+   func   slow  setup  +14.2 ps  hold +12.0 ps
+   func   fast  setup +264.7 ps  hold  +3.8 ps
+   shift  slow  setup +807.2 ps  hold +12.0 ps
+   shift  fast  setup +948.2 ps  hold  +3.8 ps
+   core_clk at SS: insertion 462.5 ps, skew 98.9 ps over 16,016 sinks
+   (earliest a tile memory's clock pin, latest a top register)
+
+Flat timing passes, but its hold is 1.2 ps short of the +5 ps that closure
+asks. The path runs from u_tile_0/psum_data[113] to
+u_loop.u_reduce.capture_data[113]: out of a tile into the top's reduce
+capture register, which the top's flow and sign-off time through the
+tile's fast view at +14.1 ps. The view gives those output arcs about
+10 ps more delay than the flat netlist does, so the top's hold repair,
+which keeps 20 ps at FF, stops too early on them. A derate of the tile's
+early arcs in the top's flow constraints, or a hold margin of its own for
+paths out of the tiles, is the next step; neither is built yet.
+
+The own checks on the same database (build/owncheck_base): the scan shift
+simulation flushed all 40 chains of the top and the tile's 8, the Vt report
+finds no SLVT cell (top 46,103 RVT and 11,493 LVT cells), and the floorplan
+check, the four-state reset simulation and every self-test pass.

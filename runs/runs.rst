@@ -207,6 +207,46 @@ router's count. A dash means that the stage was not reached.
      - --
      - --
      - setup +11.2 ps placed (+74.2 at 0.60); insertion 598 ps, skew 114 ps; 5,099 hold buffers
+   * - route_r6_top, ECO stage
+     - 2e4f1d3
+     - mvu_top
+     - detailed route, stopped
+     - +14.2 before (flow)
+     - 0
+     - +14.1 before (flow)
+     - --
+     - 13 after pass 5 (706, 591, 590, 14, 13, 13); stopped in pass 6 after 3 h 20 min
+     - 3 buffers for 3 port-buffer slew misses; passes 4 and 5 on one worker
+   * - route_r6_top, sign-off
+     - 2e4f1d3, configuration of ee2b413
+     - mvu_top
+     - sign-off (flow's route, no ECO)
+     - 0 (+14.2)
+     - 0
+     - +14.1 (flat +3.8)
+     - --
+     - drc pass
+     - SIGNOFF OPEN: electrical (3 port-buffer pins); IR 1.92% VDD, 1.84% VSS; flat skew 98.9 ps
+   * - drt_load_r7a_top
+     - 2e4f1d3 with drt_load_cts.tcl, drt_load_grt.tcl, MIN_CLK_ROUTING_LAYER M4
+     - mvu_top
+     - global route
+     - 0 (+4.1, flow)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - --
+     - from route_r6_top's placement; demand off M2 and M3 onto M4 and M5
+   * - drt_load_r7_top
+     - 5c72ba2 (experiment hooks), as folded into ee2b413
+     - mvu_top
+     - global route
+     - 0 (+1.0, flow)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - --
+     - port buffers within 8 um of their ports; skew 55.5 ps; 4,471 + 177 hold buffers
 
 Records:
 
@@ -228,4 +268,6 @@ Records:
   estimate and its runs.
 - route_r6_top.rst: the top rebuilt with the ECO's answers in the base
   flow, the new grid and its IR estimate, the clock gates spread at the die
-  centre, and its routing.
+  centre, its routing, its ECO stage and its sign-off run.
+- drt_load_r7_top.rst: port buffers at their ports and the routing load
+  changes, judged at global route.

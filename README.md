@@ -8,9 +8,9 @@ passes of one 64-bit broadcast vector, with a loop pipeline at the top
 (mvu_top) that dequantizes, applies piecewise-linear sigmoid and tanh,
 updates the LSTM cell and writes h back for the next step.
 
-![Routed engine, top with its four tiles, M2 and M4](runs/route_r5_top_gds.png)
+![Routed engine, top with its four tiles, M2 and M4](runs/route_r6_top_gds.png)
 
-The picture is the GDS of run route_r5_top, the top with its four tiles
+The picture is the GDS of run route_r6_top, the top with its four tiles
 merged (397.8 x 251.6 um, M2 and M4 drawn, flow/common/gds_picture.py):
 four tiles (R0, MX, MY and R180) with their ten weight memories each,
 around the spine that holds the top's logic and four memories. Streams are
@@ -21,38 +21,41 @@ routed tile alone is in runs/route_r5_tile.png.
 ## Targets
 
 Figures from sign-off are marked so; the others are the flow's own reports
-or the project's checks. Run route_r5_top is the last top that sign-off
-read (commit c66c9ce with d82fde7); route_r6_top is the top rebuilt with
-the base-flow answers to its misses (commits 1b8ad1e, c425a78, cd3b2fe),
-which sign-off has not read yet.
+or the project's checks. The tile is run route_r5 (sign-off again on 21
+December 2026 at commit 2e4f1d3). The top is run route_r6_top, built by the
+flow of commits 1b8ad1e, c425a78 and cd3b2fe, as the flow routed it: its
+ECO stage was stopped (runs/route_r6_top.rst), and sign-off, flat timing
+and the own checks read the flow's routed top (`signoff run
+signoff/mvu_top.toml -D variant=base`, with the configuration of commit
+ee2b413).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); top with its tiles, flat: setup +7.0 ps, hold -0.9 ps (one endpoint, missed) | route_r5, route_r5_top |
-| | | routed top: setup +14.2 ps, hold +14.1 ps (flow's final report, extracted) | route_r6_top |
+| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); top setup +14.2 ps, hold +14.1 ps (sign-off); top with its tiles, flat: setup +14.2 ps, hold +3.8 ps | route_r5, route_r6_top |
+| Hold margin at FF, top and flat | >= +5 ps (closure) | top +14.1 ps; flat +3.8 ps on a path out of a tile (missed) | route_r6_top |
 | LSTM step, 64 units, 64-element input | <= 300 cycles | 237 | bench workload, commit 871ef18 |
 | Recurrent loop | <= 30 cycles | 23 (24 when a step's last unit is fifth in its pass) | bench workload |
-| SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT); top 0 (42,426 RVT, 11,479 LVT), both routed | route_r5, route_r5_top |
+| SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT); top 0 (46,103 RVT, 11,493 LVT), both routed | route_r5, route_r6_top |
 | Tile utilization | 52% | 51.9% placed, 53.2% routed | place_r5, route_r5 |
 | Channels between tiles | <= 10 um | mid channel 8.6 um | place_r5 |
-| Outline | about 3:2; die area at most 100,100 um2 (top), 19,130 um2 (tile) | 1.58 (397.764 x 251.640 um, 100,093 um2); tile 19,127 um2 | place_r5 |
-| Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation of the routed databases | route_r5, route_r5_top |
-| Insertion delay, skew | <= 595 ps, <= 100 ps | 492.3 ps and 94.0 ps over all 16,016 core_clk sinks, tiles included (flat) | route_r5_top |
-| Clock slew at TT | 60 ps | 88.2 ps on 18 pins (sign-off, missed) | route_r5_top |
-| | | 48.5 ps at worst, none over 50 ps (flow's report, extracted) | route_r6_top |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.41% (sign-off); top 3.23% VDD with the tiles counted at no power (sign-off, missed) | route_r5, route_r5_top |
-| | | top 1.92% VDD, 1.84% VSS with the tiles at 60.7 mW each (flow's estimate, placed) | route_r6_top |
-| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 3 h 42 min, 0 violations after 8 passes; passes 5 and 6 on one worker, 19 and 17 min (missed; 4 h 28 min in route_r5_top) | route_r6_top, c425a78 |
+| Outline | about 3:2; die area at most 100,100 um2 (top), 19,130 um2 (tile) | 1.58 (397.764 x 251.640 um, 100,093 um2); tile 19,127 um2 (sign-off goals pass) | route_r5, route_r6_top |
+| Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation of the routed databases | route_r5, route_r6_top |
+| Insertion delay, skew | <= 595 ps, <= 100 ps | 462.5 ps and 98.9 ps over all 16,016 core_clk sinks, tiles included (flat; earliest sink a tile memory) | route_r6_top |
+| Clock slew at TT | 60 ps | sign-off's clocks check passes; 48.5 ps at worst in the flow's report | route_r6_top |
+| Slew at SS | 320 ps | 3 port-buffer pins at up to 343.8 ps (sign-off, open) | route_r6_top |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top 1.92% VDD, 1.84% VSS with the tiles at 60.7 mW each (sign-off) | route_r5, route_r6_top |
+| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 3 h 42 min, 0 violations after 8 passes; passes 5 and 6 on one worker, 19 and 17 min (missed; 4 h 28 min in route_r5_top) | route_r6_top |
 | make signoff from an empty build/ | <= 6 h on 15 cores | not run | |
 | Tile cells | about 25,000 | 19,025 logic cells routed (20,314 placed with scan) | route_r5, place_r5 |
-| Top's own cells | about 18,000 | 53,905 routed (49,666 placed) | route_r5_top, place_r5 |
+| Top's own cells | about 18,000 | 57,596 routed | route_r6_top |
 | Total cells, memories | about 118,000, 36 | 130,922 placed, 44 | place_r5 |
 
 TILE_ROWS was set to 5 by the sizing rule: the trial at 4 placed 16,283
 cells a tile, and 5 comes nearer the 25,000 estimate (runs/trial_r4.rst).
 The counts are still off the estimates: the tile is below, and the top's own
-logic, mostly the loop pipeline's multipliers and table multiplexers, is 2.8
-times its estimate. No function was cut or added to meet an estimate.
+logic, mostly the loop pipeline's multipliers and table multiplexers, is
+about three times its estimate (hold and clock buffers included). No
+function was cut or added to meet an estimate.
 
 ## Status
 
@@ -61,43 +64,46 @@ The design is not signed off.
 Closed:
 
 - The tile is routed to GDS and passes `signoff run signoff/mvu_tile.toml`
-  (SIGNOFF PASS, run route_r5, again in `make signoff` on commit c66c9ce).
-- The top's scan shift simulation flushes all 40 chains and the tile's 8;
-  the Vt report finds no SLVT cell at either level (route_r5_top).
+  (SIGNOFF PASS, run route_r5; again on 21 December 2026).
+- Sign-off of the top's routed database (route_r6_top, the flow's own
+  route): SIGNOFF OPEN, 28 checks passed, electrical open. Every miss of
+  route_r5_top but the slew class is gone: slack (setup +14.2 ps, hold
+  +14.1 ps in both modes), clocks, ir (1.92% VDD, 1.84% VSS with the tiles
+  at their own power), drc (208 of 1,040 windows, no marker judged), lvs,
+  levels and the die-area goals pass.
+- Flat timing of the top with its four tiles passes in both modes at both
+  corners (setup +14.2 ps, hold +3.8 ps), as do the scan shift simulation
+  of all 40 chains and the tile's 8, the Vt report (no SLVT cell), the
+  floorplan check, the four-state reset simulation and every check's
+  self-test (build/owncheck_base on 21 December 2026).
 
-Open, with the misses of route_r5_top's whole sign-off run in
-signoff/pending (runs/route_r5_top.rst):
+Open (signoff/pending):
 
-- electrical (77 slew pins on nets of scan_mode, which the flow held at
-  0), slack (hold -0.9 ps at FF, one endpoint, also in flat timing),
-  clocks (18 pins at 88 ps at TT), ir (3.23% VDD at the cell memory, with
-  the tiles counted at no power), drc (8 markers at the clock trunk's line
-  ends, drawn at an even multiple of the minimum width).
-- Each has an answer in the base flow now, built in run route_r6_top
-  (runs/route_r6_top.rst): design repair with scan_mode free and 20%
-  margins, a 20-ps hold margin, far-flung clock leaves split after the
-  tree, an M8 and M9 grid of 1.8-um straps on a 6.0-um pitch with a grid
-  over each memory (which the specification derives), and the trunk at
-  three times the minimum width. The register file's 32 entry gates, which
-  the tree builder had put on one spot at the die centre with their root
-  buffers and balance pads, now stand on slots of their own, and gates near
-  each other share pads. Global route took 20 minutes with no overflow.
-  Detailed routing ended with no violation after 3 h 42 min, and the
-  flow's final report gives setup +14.2 ps, hold +14.1 ps, every register
-  clock pin within 50 ps at TT, 462.5 ps of insertion and 53.1 ps of
-  skew. No ECO, sign-off run or flat timing has read route_r6_top yet.
-- Detailed routing of the top still costs more than its 2-hour target: the
-  first four passes took 2 h (as in route_r5_top), because they work
-  through every window of the die, and the last violations sat on the
-  register file's entry tree root nets on M5 to M7. A lower placement density made timing
-  worse and was not adopted (run route_d45_top).
-- `make signoff` from an empty build/ has not been timed. It now builds the
-  top inside scripts/signoff.sh while the tile's sign-off runs.
+- electrical: 3 pins over the 320-ps slew limit at SS, all port buffers
+  that global placement had pulled 155 to 170 um from their ports (scan_in[4],
+  scan_out[0], scan_in[6]). The ECO stage's three buffers cost a whole
+  second detailed route, stopped after 3 h 20 min with 13 violations on one
+  worker. The base flow now moves each port buffer beside its port before
+  design repair (flow/mvu_top/port_buffers.tcl, commit ee2b413); in run
+  drt_load_r7_top every port buffer then stood within 8 um of its port.
+  Not yet routed.
+- Hold margin in flat timing: +3.8 ps at FF against the +5 ps that closure
+  asks, on a path from a tile's output register into the top, where the
+  tile's fast Liberty view reads about 10 ps more hold than flat timing.
+- Detailed routing of the top misses its 2-hour target (3 h 42 min). Commit
+  ee2b413 also folds the routing-load changes of run drt_load_r7_top into
+  the base flow: the tree builder without its own spacing rule, clock nets
+  from M4, and global-route adjustments of 0.5 on M2 and 0.4 on M3. At
+  global route they moved 36,000 tracks of demand off M2 and 42,000 off M3
+  with no overflow (runs/drt_load_r7_top.rst); their detailed routing is
+  not yet measured.
+- `make signoff` from an empty build/ has not been timed. scripts/signoff.sh
+  builds the top while the tile's sign-off runs; SIGNOFF_TOP_VARIANT=base
+  judges the flow's routed top without the ECO stage.
 
-The tile's own sign-off counts each tile at 60.7 mW, and the top's ir check
-counts the tiles at that power once its levels check finds the tile's
-verdict. route_r5_top's run found none, so its 3.23% left the tiles out;
-with them the old grid reads 4.98% in the flow's estimate.
+The figures above come from the flow of commit 2e4f1d3. Commit ee2b413
+changes the top's placement, clock tree and global routing, so a rebuild
+from it gives a new run (route_r7_top) that no record holds yet.
 
 RTL freeze is declared at commit f4e909a, the last commit that changed
 rtl/. None of the misses calls for an RTL change. The outline is fixed at
@@ -138,8 +144,9 @@ sign-off. Only SIGNOFF PASS from `signoff run` counts as signed off.
     make signoff               # both levels to GDS, then scripts/signoff.sh
 
 Each stage reruns only when the content of its inputs changes. Builds go to
-build/. scripts/signoff.sh builds the top (make top-eco) while the tile's
-sign-off run goes on, then runs the top's sign-off beside the project's own
+build/. scripts/signoff.sh builds the top (make top-eco, or make top-final
+with SIGNOFF_TOP_VARIANT=base) while the tile's sign-off run goes on, then
+runs the top's sign-off beside the project's own
 checks: the scan shift simulation through every chain, the Vt report, the
 floorplan check, the four-state reset simulation and each check's
 self-test. Flat timing with insertion delay and skew over every sink comes
