@@ -5,9 +5,9 @@ An experiment on the top, started from run route_r6_top's databases on
 the flow of commit 2e4f1d3 with four changes given on make's command line
 and in the hook scripts of flow/mvu_top/experiments (drt_load_resize.tcl,
 drt_load_cts.tcl, drt_load_grt.tcl) and flow/mvu_top/port_buffers.tcl.
-The experiment ran beside the sign-off of route_r6_top, on 3 or 4 threads
-(the flow's stages run global routing on 13), so its run times are not the
-flow's.
+The placement, tree and global-route stages ran beside the sign-off of
+route_r6_top, on 3 or 4 threads (the flow runs global routing on 13), so
+their run times are not the flow's; detailed routing ran alone on 13.
 
 Why
 ---
@@ -127,6 +127,31 @@ on drt_load_r7a_top's global route (wires estimated from placement) gives
 37.0 ps at worst, as in route_r6_top. Setup and hold are the flow's, with
 wires estimated from global routing.
 
-Detailed routing has not run on either database: it needs the machine's
-cores for 2 to 4 hours and could not run beside route_r6_top's ECO and
-sign-off.
+Detailed route
+--------------
+
+Detailed routing of drt_load_r7_top ran on 13 threads from 17:14 on 21
+December, alone on the machine, with the flow's stock arguments (ORFS
+do-5_2_route). Pin access took 4 minutes, and the router ended with no
+violation after 25 min 11 s (the step 31 min 26 s, peak memory 11.8 GB):
+
+====  ======================  ======================  ==========================
+Pass  route_r6_top            drt_load_r7_top         Note
+====  ======================  ======================  ==========================
+0     20,151 in 31 min        14,582 in 8 min 42 s    every window
+1     3,270 in 47 min         1,624 in 8 min 43 s     every window
+2     2,177 in 40 min         1,131 in 4 min 36 s
+3     124 in 29 min           34 in 2 min 23 s
+4     14 in 11 min            2 in 13 s
+5     4 in 19 min             2 in under 1 s
+6     4 in 17 min             0 in 29 s
+7     0 in 28 min             --
+====  ======================  ======================  ==========================
+
+The first pass cost 1 h 39 min of processor time against 6 h 33 min, and
+the router's memory stayed under 12 GB (28 GB). No pass ran on one worker
+for more than half a minute. Both targets for the top's detailed routing
+(at most 2 hours at the pinned thread count, no tail over 20 minutes on one
+worker) are met by this run. The flow of commit ee2b413 holds the same
+four changes, but a rebuild with it from synthesis (run route_r7_top) has
+not run, so the targets stay open until that run repeats the figures.

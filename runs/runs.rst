@@ -247,6 +247,16 @@ router's count. A dash means that the stage was not reached.
      - 0
      - --
      - port buffers within 8 um of their ports; skew 55.5 ps; 4,471 + 177 hold buffers
+   * - drt_load_r7_top
+     - 5c72ba2 (experiment hooks), as folded into ee2b413
+     - mvu_top
+     - detailed route
+     - --
+     - --
+     - --
+     - --
+     - 0 after seven passes (14,582 after the first), 25 min on 13 threads
+     - no pass over 9 min; route_r6_top took 3 h 42 min
 
 Records:
 

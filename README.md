@@ -44,7 +44,8 @@ ee2b413).
 | Clock slew at TT | 60 ps | sign-off's clocks check passes; 48.5 ps at worst in the flow's report | route_r6_top |
 | Slew at SS | 320 ps | 3 port-buffer pins at up to 343.8 ps (sign-off, open) | route_r6_top |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top 1.92% VDD, 1.84% VSS with the tiles at 60.7 mW each (sign-off) | route_r5, route_r6_top |
-| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 3 h 42 min, 0 violations after 8 passes; passes 5 and 6 on one worker, 19 and 17 min (missed; 4 h 28 min in route_r5_top) | route_r6_top |
+| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 3 h 42 min, 0 violations after 8 passes; passes 5 and 6 on one worker, 19 and 17 min (missed) | route_r6_top |
+| | | 25 min, 0 violations after 7 passes, no pass over 9 min, none on one worker over 30 s (experiment; the flow of ee2b413 not yet rebuilt) | drt_load_r7_top |
 | make signoff from an empty build/ | <= 6 h on 15 cores | not run | |
 | Tile cells | about 25,000 | 19,025 logic cells routed (20,314 placed with scan) | route_r5, place_r5 |
 | Top's own cells | about 18,000 | 57,596 routed | route_r6_top |
@@ -90,13 +91,16 @@ Open (signoff/pending):
 - Hold margin in flat timing: +3.8 ps at FF against the +5 ps that closure
   asks, on a path from a tile's output register into the top, where the
   tile's fast Liberty view reads about 10 ps more hold than flat timing.
-- Detailed routing of the top misses its 2-hour target (3 h 42 min). Commit
-  ee2b413 also folds the routing-load changes of run drt_load_r7_top into
-  the base flow: the tree builder without its own spacing rule, clock nets
+- Detailed routing of the top: route_r6_top took 3 h 42 min. Commit
+  ee2b413 folds the routing-load changes of run drt_load_r7_top into the
+  base flow: the tree builder without its own spacing rule, clock nets
   from M4, and global-route adjustments of 0.5 on M2 and 0.4 on M3. At
   global route they moved 36,000 tracks of demand off M2 and 42,000 off M3
-  with no overflow (runs/drt_load_r7_top.rst); their detailed routing is
-  not yet measured.
+  with no overflow, and the experiment's detailed routing on 13 threads
+  ended with no violation in 25 minutes, no pass over 9 minutes
+  (runs/drt_load_r7_top.rst). The target stays open until a rebuild with
+  the flow of ee2b413 (run route_r7_top) repeats it and sign-off reads
+  that top.
 - `make signoff` from an empty build/ has not been timed. scripts/signoff.sh
   builds the top while the tile's sign-off runs; SIGNOFF_TOP_VARIANT=base
   judges the flow's routed top without the ECO stage.
