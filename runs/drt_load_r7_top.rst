@@ -155,3 +155,34 @@ for more than half a minute. Both targets for the top's detailed routing
 worker) are met by this run. The flow of commit ee2b413 holds the same
 four changes, but a rebuild with it from synthesis (run route_r7_top) has
 not run, so the targets stay open until that run repeats the figures.
+
+Final report
+------------
+
+Fill and the flow's final report with extracted parasitics (ORFS
+do-5_3_fillcell, do-5_route, do-finish on 13 threads, about 12 minutes; no
+GDS was written)::
+
+   slow setup core_clk  +9.1 ps     fast hold core_clk  +12.7 ps
+   slow setup reg_clk   +5021.0 ps  fast hold reg_clk   +18.9 ps
+   insertion 517.3 ps, skew 63.9 ps over 7,112 core_clk sinks, tiles at
+   their clock pin plus 232.9 ps (route_r6_top: 462.5 ps and 53.1 ps)
+   max slew: 1 pin, place3873/A 355.6 ps against 320 ps
+
+Every clock arrival moved about 40 ps later than in route_r6_top, the
+tiles' branches with the registers (tile branches 466 to 469 ps against 430
+to 432 ps), and the spread among the top's registers grew by 11 ps. Flat
+skew in route_r6_top was 98.9 ps against the 100-ps limit, so the new tree
+has to be judged by flat timing before it stands; the likely causes are
+the root nets at the default spacing and the leaves on M4, and neither has
+been separated yet.
+
+The port buffers removed the three slew misses of route_r6_top, but left
+one of a new kind: place3873 is the repeater that design repair put beside
+the scan_out[5] port buffer, at the north edge, and its input net runs
+from u_tile_0's scan_out[5] pin about 130 um on the tile's own output
+driver. For a port whose buffer meets a tile pin, the buffer at the port
+moves the long wire onto the tile's driver. The next step is to place such
+buffers between the port and the tile pin, or to let design repair buffer
+that net along its length, judged at placement; it is not built. Until
+then the ECO stage answers it.

@@ -257,6 +257,16 @@ router's count. A dash means that the stage was not reached.
      - --
      - 0 after seven passes (14,582 after the first), 25 min on 13 threads
      - no pass over 9 min; route_r6_top took 3 h 42 min
+   * - drt_load_r7_top
+     - 5c72ba2 (experiment hooks), as folded into ee2b413
+     - mvu_top
+     - final report
+     - 0 (+9.1, flow)
+     - 0
+     - +12.7 (flow)
+     - --
+     - --
+     - insertion 517.3 ps, skew 63.9 ps; 1 slew pin (place3873/A, 355.6 ps)
 
 Records:
 

@@ -86,8 +86,11 @@ Open (signoff/pending):
   second detailed route, stopped after 3 h 20 min with 13 violations on one
   worker. The base flow now moves each port buffer beside its port before
   design repair (flow/mvu_top/port_buffers.tcl, commit ee2b413); in run
-  drt_load_r7_top every port buffer then stood within 8 um of its port.
-  Not yet routed.
+  drt_load_r7_top every port buffer then stood within 8 um of its port,
+  and its final report had one slew pin left, of a new kind: the net from
+  a tile's scan_out[5] pin to the port buffer, 130 um on the tile's output
+  driver (355.6 ps). Buffers between a port and a tile pin need a place
+  between the two; not built yet.
 - Hold margin in flat timing: +3.8 ps at FF against the +5 ps that closure
   asks, on a path from a tile's output register into the top, where the
   tile's fast Liberty view reads about 10 ps more hold than flat timing.
@@ -98,7 +101,10 @@ Open (signoff/pending):
   global route they moved 36,000 tracks of demand off M2 and 42,000 off M3
   with no overflow, and the experiment's detailed routing on 13 threads
   ended with no violation in 25 minutes, no pass over 9 minutes
-  (runs/drt_load_r7_top.rst). The target stays open until a rebuild with
+  (runs/drt_load_r7_top.rst). Its final report gives setup +9.1 ps and
+  hold +12.7 ps, but every clock arrival moved about 40 ps later and the
+  top's skew grew from 53.1 to 63.9 ps, which flat timing (98.9 ps of
+  100 in route_r6_top) must judge. The target stays open until a rebuild with
   the flow of ee2b413 (run route_r7_top) repeats it and sign-off reads
   that top.
 - `make signoff` from an empty build/ has not been timed. scripts/signoff.sh
