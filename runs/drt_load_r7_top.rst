@@ -186,3 +186,17 @@ moves the long wire onto the tile's driver. The next step is to place such
 buffers between the port and the tile pin, or to let design repair buffer
 that net along its length, judged at placement; it is not built. Until
 then the ECO stage answers it.
+
+Port buffers that meet a tile pin (run drt_load_r7c_top)
+--------------------------------------------------------
+
+port_buffers.tcl now puts a buffer whose other net reaches a tile pin
+halfway between its port and that pin; the others stay at their ports.
+Placed from route_r6_top's global placement with the flow of this commit
+(13 threads, 18:00 on 21 December): 63 of the 358 port buffers went
+halfway, the farthest port net is 86.9 um (the scan inputs), and no net
+from a port buffer to a tile pin is longer than 100 um, against up to
+170 um from the buffers at their ports in drt_load_r7_top (where design
+repair left them unbuffered). Setup +71.7 ps and hold +2.7 ps with ideal
+clocks, largest legalization move 14.7 um. Judged at placement only: the
+tree, routing and the slew at the routed top have not run.

@@ -35,7 +35,26 @@ proc port_buffers::buffer_of {bterm} {
   return $inst
 }
 
+# The centre of a hardened block's pin on the buffer's other net, or ""
+proc port_buffers::block_pin_of {inst port_net} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || $net == $port_net || [$net getSigType] == "POWER"
+         || [$net getSigType] == "GROUND" } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [[[$other getInst] getMaster] isBlock] } {
+        set box [$other getBBox]
+        return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
+    }
+  }
+  return ""
+}
+
 set port_buffers::block [ord::get_db_block]
+set port_buffers::halfway 0
 set port_buffers::dbu [$port_buffers::block getDbUnitsPerMicron]
 set port_buffers::core [$port_buffers::block getCoreArea]
 # Keep each buffer this far inside the core (um)
@@ -54,6 +73,17 @@ foreach bterm [$port_buffers::block getBTerms] {
   set box [$bterm getBBox]
   set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  # A buffer whose other net reaches a tile pin goes halfway between the
+  # port and that pin: at the port, the long wire would run on the tile's
+  # own output driver or input load, which design repair cannot buffer well
+  # (run drt_load_r7_top: 355.6 ps on u_tile_0's scan_out[5] net)
+  set block_pin [port_buffers::block_pin_of $inst $net]
+  if { $block_pin ne "" } {
+    lassign $block_pin pin_x pin_y
+    set port_x [expr { ($port_x + $pin_x) / 2 }]
+    set port_y [expr { ($port_y + $pin_y) / 2 }]
+    incr port_buffers::halfway
+  }
   set inset [expr { round($port_buffers::inset * $port_buffers::dbu) }]
   set master [$inst getMaster]
   set core $port_buffers::core
@@ -68,8 +98,8 @@ foreach bterm [$port_buffers::block getBTerms] {
   $inst setPlacementStatus PLACED
   incr port_buffers::moved
 }
-utl::info FLW 9330 [format "port buffers: %d moved beside their ports, the farthest by %.1f um" \
-  $port_buffers::moved $port_buffers::farthest]
+utl::info FLW 9330 [format "port buffers: %d moved beside their ports (%d of them halfway to a tile pin), the farthest by %.1f um" \
+  $port_buffers::moved $port_buffers::halfway $port_buffers::farthest]
 if { $port_buffers::moved == 0 } {
   utl::error FLW 9331 "port buffers: no port buffer found"
 }

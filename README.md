@@ -89,8 +89,9 @@ Open (signoff/pending):
   drt_load_r7_top every port buffer then stood within 8 um of its port,
   and its final report had one slew pin left, of a new kind: the net from
   a tile's scan_out[5] pin to the port buffer, 130 um on the tile's output
-  driver (355.6 ps). Buffers between a port and a tile pin need a place
-  between the two; not built yet.
+  driver (355.6 ps). Such buffers now go halfway between the port and the
+  tile pin (run drt_load_r7c_top: no port-buffer net to a tile over 100
+  um, the farthest port net 86.9 um), judged at placement only.
 - Hold margin in flat timing: +3.8 ps at FF against the +5 ps that closure
   asks, on a path from a tile's output register into the top, where the
   tile's fast Liberty view reads about 10 ps more hold than flat timing.
