@@ -2,8 +2,9 @@
 
 # The core_clk sinks fall into groups, each below one root that
 # clock_tree.tcl built or found:
-#   tile       a tile branch buffer, whose tile's registers lie the tiles'
-#              internal insertion beyond its clock pin
+#   tile       a tile branch buffer, whose tile's sinks lie between the
+#              tiles' earliest and latest internal insertion beyond its
+#              clock pin (two times for each tile)
 #   registers  the register tap, with the free registers and the memories
 #   gate       a clock gate on the gate tap, with the registers behind it
 # Arrivals are late, rising, at the first corner of CORNERS (the slow one),
@@ -16,20 +17,38 @@ namespace eval clock_report {
   }
 }
 
-# The tiles' internal insertion in ps: TILE_INSERTION_PS if set, else the
-# rising max_clock_tree_path of the tile's slow Liberty view
+# The tiles' internal insertion in ps, as {earliest latest}: TILE_INSERTION_PS
+# if set (one figure serves for both), else the rising min_clock_tree_path
+# and max_clock_tree_path of the tile's slow Liberty view. A tile's group
+# spans both, so that balancing puts the middle of the tile's own spread
+# (its memories lie about 80 ps ahead of its latest registers) at the
+# middle of the top's groups, as flat timing sees it.
 proc clock_report::tile_insertion {} {
   if { [info exists ::env(TILE_INSERTION_PS)] && $::env(TILE_INSERTION_PS) ne "" } {
-    return [expr { double($::env(TILE_INSERTION_PS)) }]
+    set values $::env(TILE_INSERTION_PS)
+    if { [llength $values] == 1 } {
+      lappend values [lindex $values 0]
+    }
+    if { [llength $values] != 2 } {
+      utl::error FLW 9326 "clock report: TILE_INSERTION_PS is one figure or two, not '$values'"
+    }
+    return [list [expr { double([lindex $values 0]) }] [expr { double([lindex $values 1]) }]]
   }
   set source [open $::env(TILE_SLOW_LIB)]
   set text [read $source]
   close $source
-  set pattern {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"}
-  if { ![regexp $pattern $text -> insertion] } {
-    utl::error FLW 9324 "clock report: $::env(TILE_SLOW_LIB) has no max_clock_tree_path; set TILE_INSERTION_PS"
+  set insertion {}
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type\s*:\s*SIDE_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"}]
+    if { ![regexp $pattern $text -> value] } {
+      utl::error FLW 9324 "clock report: $::env(TILE_SLOW_LIB) has no ${side}_clock_tree_path; set TILE_INSERTION_PS"
+    }
+    lappend insertion [expr { double($value) }]
   }
-  return [expr { double($insertion) }]
+  if { [lindex $insertion 0] > [lindex $insertion 1] } {
+    utl::error FLW 9327 "clock report: the tile's min_clock_tree_path exceeds its max_clock_tree_path"
+  }
+  return $insertion
 }
 
 proc clock_report::is_buffer {inst} {
@@ -131,9 +150,11 @@ proc clock_report::measure {tile_insertion} {
       foreach iterm [clock_report::sinks $net] {
         set time [clock_report::arrival $iterm]
         if { $kind eq "tile" } {
-          set time [expr { $time + $tile_insertion }]
+          lassign $tile_insertion earliest latest
+          lappend times [expr { $time + $earliest }] [expr { $time + $latest }]
+        } else {
+          lappend times $time
         }
-        lappend times $time
       }
     }
     lappend found [list $kind $inst $pin $times]
@@ -145,8 +166,8 @@ proc clock_report::measure {tile_insertion} {
 proc clock_report::write {path tile_insertion} {
   set groups [clock_report::measure $tile_insertion]
   set report [open $path w]
-  puts $report "# core_clk late arrival (ps) at corner $clock_report::corner;\
-    tiles at their clock pin plus $tile_insertion ps"
+  puts $report [format "# core_clk late arrival (ps) at corner %s; tiles at their clock pin plus %.1f and %.1f ps" \
+    $clock_report::corner {*}$tile_insertion]
   puts $report [format "%-10s %6s %8s %8s %8s  %s" kind count mean min max root]
   set kinds [dict create]
   set all {}

@@ -6,7 +6,7 @@ namespace eval clock_tree {
   variable pad_cell $::env(CLOCK_PAD_CELL)
   variable tile_insertion [clock_report::tile_insertion]
 }
-utl::info FLW 9316 [format "clock tree: tiles' internal insertion %.1f ps" $clock_tree::tile_insertion]
+utl::info FLW 9316 [format "clock tree: tiles' internal insertion %.1f to %.1f ps" {*}$clock_tree::tile_insertion]
 
 # Leaf nets below a tap: nets that drive at least one register
 proc clock_tree::leaf_nets {net} {
