@@ -692,7 +692,9 @@ View         Content
 GDS          layout of mvu_top with the four tiles and the memories merged in
 LEF          abstract of mvu_top: outline, pins, obstructions and the M9 supply straps
 Liberty      timing model of each level at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-             FF (0.77 V, 0 C)
+             FF (0.77 V, 0 C); its clock-to-output tables hold the earliest
+             arrival in the FF model, which serves hold, and the latest in the SS
+             and TT models, which serve setup (specification, Block views)
 Netlist      Verilog netlists of mvu_top and mvu_tile after routing, with scan
 SPEF         extracted parasitics of mvu_top and mvu_tile (ASAP7 has one set of RC
              rules, which serves every corner)

@@ -640,9 +640,15 @@ double-width M7 trunk runs north over u_tile_0 to the west mid channel, and
 then east along the channel on M6 to the die centre, with its buffers in the
 channel rows. The M7 power straps over u_tile_0 leave the trunk's tracks
 free. At the centre the trunk splits into four equal branches to the tile
-clock pins, and into the top's own tree. The top's tree is balanced to the
-tiles' internal latency, taken from their Liberty. The memory clock pins hang
-on the register tree. reg_clk has a small tree of its own from its west pin.
+clock pins, and into the top's own tree. Each tile counts in the balance
+with its own spread, from its earliest sink (a weight memory) to its latest
+register, as the tile's slow Liberty view gives them (its
+min_clock_tree_path and max_clock_tree_path arcs); the middle of that spread
+meets the middle of the top's groups. Counted at its latest register alone,
+the tile left its memories 82 ps ahead of the top's middle, and the skew over
+all sinks read 117.2 ps in flat timing (experiment drt_load_r7_top). The
+memory clock pins hang on the register tree. reg_clk has a small tree of its
+own from its west pin.
 
 Insertion delay is read late, at SS with the 5% derate and the port's
 driving cell, and must be at most 595 ps to every sink, tiles included.
@@ -868,6 +874,26 @@ mvu_top, gives the RVT and LVT split and must show zero SLVT instances.
 The memory Liberty models of the kit are abstract views with one typical
 corner. Every timing figure on a memory path, at any corner, is therefore an
 estimate.
+
+Block views
+-----------
+
+The Liberty view of a level is written once for each corner, each in a
+session of its own with only that corner's libraries loaded, from the
+level's routed database and parasitics and its func constraints without the
+port driving cell. OpenSTA's write_timing_model fills each clock-to-output
+table with the latest arrival at the output, scaled by the driving cell's
+own load table, so the view read hold on paths out of a tile about 15 ps
+better than flat timing (+18.9 ps against +3.8 ps on u_tile_0/psum_data[113]
+in run route_r6_top). The flow therefore times every output again at each
+load of its table, with the port loaded by that capacitance and no derate
+(the level above derates the arc), and writes the earliest arrival into the
+fast view, which the level above reads for hold, and the latest into the
+slow and typical views, which it reads for setup. Setup read from the fast
+view is optimistic by the difference, a few picoseconds against the
+hundreds of picoseconds of setup slack at FF. The setup and hold arcs of the
+inputs are write_timing_model's own: the largest margin over the paths,
+without derate.
 
 Synthesis
 ---------

@@ -10,7 +10,10 @@
 #      their group's centre and driven from the same parent net;
 #   2. slew, capacitance and fanout: repair_design with scan_mode free, which
 #      the flow holds at 0, so that the scan_mode nets are buffered too;
-#   3. hold: repair_timing -hold with ECO_HOLD_MARGIN_PS at every corner;
+#   3. setup: repair_timing -setup with ECO_SETUP_MARGIN_PS at every corner,
+#      for a path that the extracted wires make slower than the estimates
+#      of global routing did;
+#   4. hold: repair_timing -hold with ECO_HOLD_MARGIN_PS at every corner;
 # The grid's extra straps and the clock trunk's width, which the first
 # version of this stage added, are now made by the base flow (pdn.tcl,
 # clock_tree.tcl).
@@ -27,6 +30,7 @@ source $::env(TOP_FLOW_DIR)/clock_leaves.tcl
 namespace eval eco {
   variable base $::env(ECO_BASE_DIR)
   variable clock_slew_ps $::env(ECO_CLOCK_SLEW_PS)
+  variable setup_margin_ps $::env(ECO_SETUP_MARGIN_PS)
   variable hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
   variable slew_margin_pct $::env(ECO_SLEW_MARGIN_PCT)
 }
@@ -155,7 +159,11 @@ unset_case_analysis [get_ports scan_mode]
 log_cmd repair_design -slew_margin $eco::slew_margin_pct -cap_margin $eco::slew_margin_pct
 set_case_analysis 0 [get_ports scan_mode]
 
-# 3. Hold at every corner
+# 3. Setup at every corner
+log_cmd repair_timing -setup -setup_margin $eco::setup_margin_ps \
+  -skip_gate_cloning -verbose
+
+# 4. Hold at every corner
 log_cmd repair_timing -hold -hold_margin $eco::hold_margin_ps \
   -skip_pin_swap -skip_gate_cloning -verbose
 
