@@ -267,6 +267,36 @@ router's count. A dash means that the stage was not reached.
      - --
      - --
      - insertion 517.3 ps, skew 63.9 ps; 1 slew pin (place3873/A, 355.6 ps)
+   * - clock_balance_r8_top
+     - 089de5c (from drt_load_r7c_top's placement)
+     - mvu_top
+     - clock tree
+     - 0 (+14.5)
+     - 0
+     - +18.1
+     - --
+     - --
+     - flow's skew 83.2 ps over every sink, tiles at both ends; 4,352 hold buffers
+   * - clock_balance_r8_top
+     - 089de5c
+     - mvu_top
+     - detailed route, final report
+     - -10.4
+     - -10.4
+     - +7.9
+     - 0
+     - 0 after 8 passes, 28 min 42 s on 8 threads beside other runs
+     - flat: skew 86.9 ps, insertion 543.1 ps, hold +11.5 ps at FF, setup -10.4 ps
+   * - clock_balance_r8_top
+     - d4401fd
+     - mvu_top
+     - ECO stage
+     - 0 (+16.9)
+     - 0
+     - +7.9
+     - --
+     - 0 after 4 passes, 16 min
+     - 2 cells resized for setup, 1 slew buffer, 8 nets routed again
 
 Records:
 
@@ -291,3 +321,5 @@ Records:
   centre, its routing, its ECO stage and its sign-off run.
 - drt_load_r7_top.rst: port buffers at their ports and the routing load
   changes, judged at global route.
+- clock_balance_r8_top.rst: each tile's clock spread in the top's balance,
+  the fast view's clock-to-output tables, and setup repair in the ECO stage.
