@@ -47,9 +47,12 @@ esac
 tile_results=build/mvu_tile/results/asap7/mvu_tile/base
 top_results=build/mvu_top/results/asap7/mvu_top/$variant
 
-# With SIGNOFF_RECORD=1 the figures go to runs/signoff.csv.
-record=()
-[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+# With SIGNOFF_RECORD=1 the figures go to runs/signoff.csv, and with
+# SIGNOFF_RELEASE=1 both runs apply the release bars, under which an open
+# item fails.
+signoff_flags=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && signoff_flags=(--record)
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && signoff_flags+=(--release)
 
 own_checks() {
   # Scan shift through every chain
@@ -70,13 +73,13 @@ own_checks() {
 
 # Tile sign-off beside the top's build, then the top's sign-off beside the
 # own checks
-run_step tile-signoff signoff run signoff/mvu_tile.toml -j 4 "${record[@]}" &
+run_step tile-signoff signoff run signoff/mvu_tile.toml -j 4 "${signoff_flags[@]}" &
 tile_lane=$!
 run_step top-build make --no-print-directory $top_target
 wait $tile_lane
 top_signoff() {
   if [ "$(cat $logs/top-build.rc)" = 0 ]; then
-    run_step top-signoff signoff run signoff/mvu_top.toml -D variant=$variant -j 14 "${record[@]}"
+    run_step top-signoff signoff run signoff/mvu_top.toml -D variant=$variant -j 14 "${signoff_flags[@]}"
   else
     echo "make $top_target failed" > $logs/top-signoff.log
     echo 1 > $logs/top-signoff.rc
