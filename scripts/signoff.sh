@@ -18,6 +18,12 @@
 set -u
 cd "$(dirname "$0")/.."
 export PROJECT_ROOT=$PWD
+
+# Record and release need runs of their own
+if [ "${SIGNOFF_RECORD:-0}" = 1 ] && [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  echo "signoff: SIGNOFF_RECORD and SIGNOFF_RELEASE need runs of their own"
+  exit 2
+fi
 out=build/owncheck
 logs=$out/logs
 rm -rf $logs
@@ -47,12 +53,13 @@ esac
 tile_results=build/mvu_tile/results/asap7/mvu_tile/base
 top_results=build/mvu_top/results/asap7/mvu_top/$variant
 
-# With SIGNOFF_RECORD=1 the figures go to runs/signoff.csv, and with
+# With SIGNOFF_RECORD=1 the figures go to runs/signoff.csv. With
 # SIGNOFF_RELEASE=1 both runs apply the release bars, under which an open
-# item fails.
+# item fails and the figures must match the committed record, so the two
+# never go together.
 signoff_flags=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && signoff_flags=(--record)
-[ "${SIGNOFF_RELEASE:-0}" = 1 ] && signoff_flags+=(--release)
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && signoff_flags=(--release)
 
 own_checks() {
   # Scan shift through every chain
