@@ -160,8 +160,10 @@ log_cmd repair_design -slew_margin $eco::slew_margin_pct -cap_margin $eco::slew_
 set_case_analysis 0 [get_ports scan_mode]
 
 # 3. Setup at every corner
+# Skip buffer removal, whose slew estimate crashed on the routed top
+# (signal 11 in Resizer::stitchTrees, run route_r7_top).
 log_cmd repair_timing -setup -setup_margin $eco::setup_margin_ps \
-  -skip_gate_cloning -verbose
+  -skip_gate_cloning -skip_buffer_removal -verbose
 
 # 4. Hold at every corner
 log_cmd repair_timing -hold -hold_margin $eco::hold_margin_ps \
