@@ -27,8 +27,8 @@ The last column names the run that covers each finding: a bench run of the
 testbench, named as in the specification, section "Verification plan", or a
 flow run, named as in the table of runs. Where no run covers a finding, it
 says so. All eleven bench runs passed on the RTL and on the synthesized and
-routed netlists of both levels in the whole sign-off run of route_r5_top
-(``make signoff``). The project's own checks that the table names (the
+routed netlists of both levels in the sign-off runs of route_r5 and
+route_r7_top (``make signoff`` at commit 8e5930b). The project's own checks that the table names (the
 four-state reset simulation, flat timing, the scan shift simulation and the
 floorplan check) ran in the same ``make signoff`` run.
 
@@ -78,7 +78,7 @@ floorplan check) ran in the same ``make signoff`` run.
        stays unknown and the tables never load.
      - Every clock gate is forced open while its domain's reset is asserted.
      - registers: reads the reset values of both PWL tables. The four-state
-       reset simulation of route_r5_top's make signoff run checks that no
+       reset simulation of route_r7_top's make signoff run checks that no
        control output is unknown after reset, through a dense step.
    * - DR-5
      - high
@@ -134,10 +134,10 @@ floorplan check) ran in the same ``make signoff`` run.
        outline is frozen. At R = 5 the tile's memories draw about 1.62
        W/mm2, which raises the tile's expected drop from about 0.2% to
        about 0.25%, still inside its 0.5%.
-     - route_r5: the tile drops 0.41% on VDD, within its 0.5%. route_r5_top:
-       the top drops 3.23% on VDD and 2.86% on VSS, over its 2.5%, so the
-       split is not met at the top. The ECO run eco_r5_top adds M8 and M9
-       straps but has not finished, so no run shows a fix.
+     - route_r5: the tile drops 0.41% on VDD, within its 0.5%. route_r7_top:
+       the top drops 1.92% on VDD and 1.84% on VSS with each tile at its
+       own 60.7 mW, within its 2.5%, on the M8 and M9 grid of 1.8-um straps
+       at a 6.0-um pitch (route_r5_top, before that grid, read 3.23%).
    * - DR-10
      - medium
      - A clock budget of 250 ps of trunk and 300 ps of tile, read late with
@@ -145,8 +145,8 @@ floorplan check) ran in the same ``make signoff`` run.
        about 604 ps against the 595-ps limit.
      - The budgets are set as read late, with the driver: 230 ps of trunk and
        320 ps of tile, 550 ps in all.
-     - route_r5_top: flat timing of its make signoff run reads 492.3 ps of
-       insertion and 94.0 ps of skew over all 16,016 core_clk sinks, tiles
+     - route_r7_top: flat timing of its make signoff run reads 537.6 ps of
+       insertion and 84.0 ps of skew over all 16,016 core_clk sinks, tiles
        included, at the slow corner.
    * - DR-11
      - low
@@ -168,7 +168,7 @@ floorplan check) ran in the same ``make signoff`` run.
      - Corrected. Only R = 4 or 5 meets the step time. The trial ran at
        R = 4 (285 cycles), and R is 5 after it (about 237 cycles).
      - workload: lstm_step_cycles was 285 in the trial at R = 4 and is 237
-       at R = 5 in the sign-off runs of route_r5 and route_r5_top. No run
+       at R = 5 in the sign-off runs of route_r5 and route_r7_top. No run
        measures R = 3.
    * - DR-13
      - medium
@@ -217,7 +217,7 @@ floorplan check) ran in the same ``make signoff`` run.
      - The specification gives the exact relation, lstm_step_cycles =
        P C + 6 + LOOP_CYCLES for a row-split step without padding or stalls.
      - workload: 237 = 13 x 16 + 6 + 23 cycles in the sign-off run of
-       route_r5_top. The testbench's own check of the relation allows 3
+       route_r7_top. The testbench's own check of the relation allows 3
        cycles either way, so it alone would not catch the 2-cycle error.
    * - DR-17
      - medium
@@ -346,7 +346,7 @@ floorplan check) ran in the same ``make signoff`` run.
      - The pin table refers to the section "Scan", which says that chain 7
        is timed on reg_clk. The specification's port budgets give the two
        pins 4.0 ns on reg_clk.
-     - route_r5_top: the scan shift simulation flushed chain 7 of the top
+     - route_r7_top: the scan shift simulation flushed chain 7 of the top
        (bit 39, 83 reg_clk flip-flops) with the other 39 chains, and its
        sign-off timing puts scan_in[39] and scan_out[39] on reg_clk in both
        modes.

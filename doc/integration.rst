@@ -8,12 +8,14 @@ top's own logic and 4 memories. The behaviour at the pins is in the
 interface guide, and the floorplan, clocking and power plan behind these
 notes are in the specification.
 
-The engine is not signed off yet (see "Open items"). The figures measured
-on the layout come from run route_r5_top, the routed top on the tiles of run
-route_r5, and from the hand-off views that ``make handoff`` wrote from it. A
-few figures of the tile alone come from route_r5. The next run of the top will replace these figures, so each of them
-stands in a table that names its run. Limits and budgets come from the
-specification and do not change with a run.
+Sign-off of route_r7_top passed at both levels (see "Open items"). The
+figures measured on the layout come from run route_r7_top, the release run
+of the top, which was routed on the tiles of run route_r5, and from the LEF
+and Liberty views written from its database. The tile was built again for
+that run, and its netlist and DEF are identical to those of route_r5, so the
+figures of the tile alone still name route_r5. Each figure stands in a table
+that names its run. Limits and budgets come from the specification and do
+not change with a run.
 
 Outline and placement
 ---------------------
@@ -21,7 +23,7 @@ Outline and placement
 The outline was fixed at RTL freeze and is the same in every run since
 place_r5. Coordinates are in um from the engine's lower left corner.
 
-.. list-table:: Outline (database of run route_r5_top)
+.. list-table:: Outline (database of run route_r7_top)
    :header-rows: 1
    :widths: 25 75
 
@@ -43,8 +45,9 @@ place_r5. Coordinates are in um from the engine's lower left corner.
 The engine routes its signals on M1 to M7, and M8 and M9 carry its power
 grid. Route none of your own wires over it. The LEF blocks every layer from
 M1 to M9 over the core and the west, south and north margins, but its
-obstruction ends at the core's east edge (x = 393.228 um), 4.536 um short of
-the outline, so block that strip in your own floorplan as well.
+obstruction ends at x = 393.436 um, the east edge of the last VSS strap on
+M9, 4.328 um short of the outline. Block that strip in your own floorplan as
+well.
 
 The chip's clock spine reaches the engine only at its southwest corner, and
 the slot is shared with the neighbouring engine. Place the engine so that
@@ -60,7 +63,7 @@ Every signal pin but core_clk is a small rectangle at the die edge, of
 0.128 um on M6 and M7. The bits of a bus are not in bit order along the
 edge, so take each bit's position from the LEF. Positions below are the centres of the pin shapes.
 
-.. list-table:: Signal pins (LEF of run route_r5_top)
+.. list-table:: Signal pins (database and LEF of run route_r7_top)
    :header-rows: 1
    :widths: 22 7 7 12 16 36
 
@@ -243,48 +246,48 @@ pin.
      - Value
      - Run
    * - Insertion delay, latest sink (SS)
-     - 492.3 ps
-     - route_r5_top
+     - 537.6 ps
+     - route_r7_top
    * - Earliest sink (SS)
-     - 398.3 ps
-     - route_r5_top
+     - 453.6 ps
+     - route_r7_top
    * - Skew over all 16,016 core_clk sinks (SS)
-     - 94.0 ps
-     - route_r5_top
+     - 84.0 ps
+     - route_r7_top
    * - Sinks by level (SS)
-     - top 420 to 492 ps, tiles 398 to 485 ps
-     - route_r5_top
+     - top 455 to 518 ps, tiles 454 to 538 ps
+     - route_r7_top
    * - Latest sink and skew (FF)
-     - 315.7 ps, 61.5 ps
-     - route_r5_top
+     - 353.8 ps, 73.0 ps
+     - route_r7_top
    * - Mean arrival at the top's registers, midway between early and late
        (SS, TT, FF)
-     - 428.3, 322.5, 263.4 ps
-     - route_r5_top
-   * - Spread of the 353 core_clk port registers about that mean (SS)
-     - 14.8 ps (limit 55.6 ps)
-     - route_r5_top
+     - 445.0, 338.8, 279.6 ps
+     - route_r7_top
+   * - Spread of the 352 core_clk port registers about that mean (SS)
+     - 20.2 ps (limit 55.6 ps)
+     - route_r7_top
    * - Worst clock slew (TT)
-     - 88.2 ps on 18 pins (missed)
-     - route_r5_top
+     - 48.3 ps, no pin over the limit
+     - route_r7_top
    * - Tile insertion, tile clock pin to latest sink (SS)
      - 275 ps
      - route_r5
    * - reg_clk, 87 sinks (SS)
-     - 167.7 to 188.3 ps, skew 20.6 ps
-     - route_r5_top
+     - 187.9 to 208.3 ps, skew 20.4 ps
+     - route_r7_top
    * - reg_clk mean arrival at the registers (SS, TT, FF)
-     - 167.3, 123.1, 99.2 ps
-     - route_r5_top
+     - 185.4, 138.8, 113.3 ps
+     - route_r7_top
 
 Insertion, skew and the sinks by level come from flat timing of the top with
-its four tiles, with every level's netlist and parasitics, in the sign-off
-run of route_r5_top. The mean arrival and the port register spread come from
-that run's clock check.
+its four tiles, with the netlists and parasitics of both levels from the
+sign-off runs of route_r7_top. The mean arrival, the port register spread
+and the clock slew come from the clock check of the top's sign-off run.
 
 The Liberty models of the top also carry a clock tree path on core_clk (at
-SS, 190 to 480 ps), but these values do not agree with the flat figures (at
-TT they give 150 to 170 ps against a mean arrival of 322.5 ps), and the cause
+SS, 242 to 416 ps), but these values do not agree with the flat figures (at
+TT they give 201 to 319 ps against a mean arrival of 338.8 ps), and the cause
 has not been read. Time the clock from the netlists and SPEF of both levels
 rather than from the Liberty.
 
@@ -298,7 +301,7 @@ Port timing
 Every port budget counts from the mean clock arrival at the top's
 registers, not from the clock pin. Your registers that drive the inputs and
 capture the outputs must therefore be clocked at the same time as the
-engine's, that is at the clock pin plus the mean arrival above (428.3 ps at
+engine's, that is at the clock pin plus the mean arrival above (445.0 ps at
 SS). If you clock them from the slot without that delay, your inputs need
 that much more hold time and your outputs lose that much setup margin.
 
@@ -363,51 +366,54 @@ path from them is timed. Treat them as static.
      - Hold, FF
      - Run
    * - in_valid
-     - +18.3 ps
-     - +36.0 ps
-     - route_r5_top
+     - +56.5 ps
+     - +32.0 ps
+     - route_r7_top
    * - in_data
-     - +21.9 ps
-     - +24.5 ps
-     - route_r5_top
-   * - in_last
-     - +251.4 ps
-     - +34.5 ps
-     - route_r5_top
-   * - out_ready
-     - +14.2 ps
+     - +36.5 ps
      - +26.3 ps
-     - route_r5_top
+     - route_r7_top
+   * - in_last
+     - +240.1 ps
+     - +33.5 ps
+     - route_r7_top
+   * - out_ready
+     - +58.0 ps
+     - +27.4 ps
+     - route_r7_top
    * - in_ready
-     - +240.7 ps
-     - +78.3 ps
-     - route_r5_top
+     - +143.0 ps
+     - +82.3 ps
+     - route_r7_top
    * - out_valid, out_data, out_last
-     - +133.1 ps
-     - +51.2 ps
-     - route_r5_top
+     - +107.4 ps
+     - +51.4 ps
+     - route_r7_top
    * - reg_req, reg_write, reg_addr, reg_wdata
-     - +5,030.2 ps
-     - +66.0 ps
-     - route_r5_top
+     - +4,921.0 ps
+     - +77.4 ps
+     - route_r7_top
    * - reg_ack, reg_rdata
-     - +5,034.8 ps
-     - +69.1 ps
-     - route_r5_top
+     - +4,965.1 ps
+     - +83.3 ps
+     - route_r7_top
    * - scan_in[38:0], scan_out[38:0]
-     - +140.9 ps
-     - +22.2 ps
-     - route_r5_top
+     - +116.3 ps
+     - +23.1 ps
+     - route_r7_top
 
 These slacks were read with the sign-off run's netlist, parasitics and
-constraints of route_r5_top. out_ready, in_valid and in_data have only 14
-to 22 ps of setup slack at SS, so treat their 500-ps budget as exact. Once
-you have the views, time the ports with the netlist and SPEF instead of the
-budgets.
+constraints of route_r7_top. in_data has the least setup slack at SS
+(+36.5 ps), and in_valid and out_ready have less than 60 ps, so treat their
+500-ps budget as exact. Flat timing of the top with its tiles reads the same
+in_data path at +12.5 ps, because it counts the budget from the mean arrival
+over all 16,016 sinks, about 22 ps later than the mean at the top's own
+registers. Once you have the views, time the ports with the netlist and
+SPEF instead of the budgets.
 
-Most inputs present a few femtofarads, but some carry long wires inside the
-engine. Size your drivers for the loads below, because the budgets assume a
-BUFx4_ASAP7_75t_R on every input.
+Most inputs present at most 2 fF, but the clocks, scan_mode and some of the
+scan_in pins present more. Size your drivers for the loads below, because
+the budgets assume a BUFx4_ASAP7_75t_R on every input.
 
 .. list-table:: Input pin capacitance at SS
    :header-rows: 1
@@ -416,24 +422,19 @@ BUFx4_ASAP7_75t_R on every input.
    * - Pins
      - Capacitance
      - Run
-   * - scan_mode
-     - 58.9 fF
-     - route_r5_top
    * - scan_in[39:0]
-     - 0.8 to 39.4 fF
-     - route_r5_top
-   * - reg_wdata[31:0]
-     - 1.1 to 27.9 fF
-     - route_r5_top
-   * - reg_rst_n, reg_clk, reg_req, core_clk
-     - 23.5, 19.8, 12.9, 11.3 fF
-     - route_r5_top
-   * - reg_addr[9:0]
-     - 1.1 to 4.1 fF
-     - route_r5_top
-   * - in_valid, in_data, in_last, out_ready, reg_write, scan_en, core_rst_n
+     - 0.9 to 18.9 fF
+     - route_r7_top
+   * - reg_clk, core_clk, scan_mode
+     - 18.0, 11.3, 10.6 fF
+     - route_r7_top
+   * - reg_rst_n
+     - 3.1 fF
+     - route_r7_top
+   * - in_valid, in_data, in_last, out_ready, reg_req, reg_write, reg_addr,
+       reg_wdata, scan_en, core_rst_n
      - at most 2.0 fF
-     - route_r5_top
+     - route_r7_top
 
 The figures are the pin capacitances of the top's slow Liberty model.
 
@@ -441,44 +442,36 @@ Power
 -----
 
 The engine has one supply, VDD, and its ground, VSS. Its supply pins are the
-M9 straps, where the flip-chip bumps land. The table gives the top's grid as
-the flow draws it now and as it was routed in route_r5_top. The M8 and M9
-straps and the memory grid were changed after that run, and no routed run
-has the new grid yet.
+M9 straps, where the flip-chip bumps land. The table gives the top's grid
+as it was routed in route_r7_top, which is the grid that the flow draws.
 
-.. list-table:: Top's power grid
+.. list-table:: Top's power grid (database of run route_r7_top)
    :header-rows: 1
-   :widths: 20 45 35
+   :widths: 20 80
 
    * - Layer
-     - In the flow now
-     - Routed in route_r5_top
+     - Straps
    * - M1, M2
      - rails of 0.018 um on every row (0.54-um pitch), in the spine and the
        channels
-     - same
    * - M5, M6
      - straps of 0.12 um (M5) and 0.288 um (M6) at a 5.4-um pitch, in the
        spine and the channels
-     - same
    * - M7
      - straps of 0.544 um at a 10.8-um pitch across the whole die, clear of
        the clock trunk's column, joined to the tiles' M6 supply pins
-     - same
    * - M8
-     - horizontal straps of 1.6 um, 1.6 um apart, one pair of VDD and VSS
-       every 8.8 um
-     - the same at a 17.6-um pitch, 14 straps of each net
+     - horizontal straps of 1.8 um, 1.2 um apart, one pair of VDD and VSS
+       every 6.0 um, 41 straps of each net
    * - M9 (supply pins)
-     - vertical straps of 1.6 um, 1.6 um apart, one pair every 8.8 um
-     - the same at a 17.6-um pitch, 22 straps of each net, VSS centres at
-       x = 8.536 + 17.6 k and VDD at x = 11.736 + 17.6 k um (k = 0 to 21),
-       from y = 2.151 to 249.489 um
+     - vertical straps of 1.8 um, 1.2 um apart, one pair every 6.0 um, with
+       VSS centres at x = 8.536 + 6.0 k um (k = 0 to 64) and VDD centres at
+       x = 11.536 + 6.0 k um (k = 0 to 63), from y = 2.151 um to 249.489 um
+       (VSS) and 250.060 um (VDD)
    * - Memory grid
      - over each of the top's four memories, straps of M5 (0.12 um, 1.08-um
        pitch), M6 (0.288 um, 2.7-um pitch) and M7 (0.544 um, 2.72-um pitch)
        from the memories' M4 supply pins up to M8
-     - M5 straps of the die grid only
 
 Inside each tile the grid has M1 and M2 rails, M5 and M6 straps and supply
 pins on M6, and the memory supply pins on M4 join the M5 straps.
@@ -487,7 +480,7 @@ The engine is fed from bumps on a 35-um checkerboard with 16-um pads, VDD and
 VSS alternating. Each bump is given to sign-off as a patch of points on the
 M9 straps of its net under the pad (flow/mvu_top/bumps.toml).
 
-.. list-table:: Bump sites (bump file read by the sign-off run of route_r5_top)
+.. list-table:: Bump sites (bump file read by the sign-off run of route_r7_top)
    :header-rows: 1
    :widths: 35 65
 
@@ -501,17 +494,15 @@ M9 straps of its net under the pad (flow/mvu_top/bumps.toml).
    * - Sites
      - 39 VDD and 38 VSS
    * - Source points
-     - 351 on VDD and 342 on VSS, 9 points 2 um apart on the one strap of its
-       net under each pad
+     - 1,053 on VDD and 1,026 on VSS, 27 under each pad, that is 9 points
+       2 um apart on each of the three straps of its net under the pad
 
 Place every engine so that the chip's bumps fall on these sites with VDD on
 VDD. Between two engines the offset must be a multiple of 35 um in x and in
 y, with an even total number of pitches, because a shift by one pitch swaps
 VDD and VSS. The pattern is symmetric about both centre lines of the die, and
 the straps mirror with the engine, so a mirrored or rotated engine keeps
-every bump on a strap of its net. The bump file must be written again
-(``make top-bumps``) once the new grid has a run, because its points lie on
-the straps of the grid.
+every bump on a strap of its net.
 
 Static IR drop must be at most 3% of the supply on each rail, counted from
 the bumps to the cells. The drops of the top and the tiles add, so the
@@ -554,19 +545,20 @@ run.
      - 0.41% (2.84 mV), 0.39% (2.71 mV)
      - route_r5
    * - Top static drop, VDD and VSS
-     - 3.23% (22.6 mV), 2.86% (20.0 mV), worst at the cell memory
-       (227.7, 186.7 um), over the top's 2.5%
-     - route_r5_top
+     - 1.92% (13.4 mV), 1.84% (12.8 mV), worst in u_tile_0 at
+       (84.672, 60.837 um) and in u_tile_2 at (313.092, 60.453 um)
+     - route_r7_top
    * - Tile power, workload at TT
      - 60.7 mW, of which 55.5 mW in the memories
      - route_r5
    * - Top power, workload at TT
-     - 29.2 mW, of which 21.6 mW in macros
-     - route_r5_top
+     - 271.8 mW, of which 264.5 mW in macros
+     - route_r7_top
 
-The top's power counts the tiles only as far as their Liberty models state
-power, so it is not the engine's total, and no run has analysed the drop of
-the two levels together.
+The top's power counts each tile at the 60.71 mW of its own run, so it is
+the engine's total for the workload. The drops of the top and the tile come
+from separate analyses, and no run has analysed the two levels together.
+Added, they stay within the engine's 3% on both rails.
 
 Resets
 ------
@@ -608,7 +600,7 @@ clock.
 With scan_mode at 1 both pins act on the logic directly, without their
 synchronizers. The bench runs core_reset and reg_reset apply each reset
 alone in mid-traffic, and passed on the routed netlists in the sign-off run
-of route_r5_top.
+of route_r7_top.
 
 To start the engine after power-up:
 
@@ -636,7 +628,7 @@ scan_in and scan_out are paired by bit. Each tile has eight chains of its
 own, stitched by location after placement, and the top has eight, whose
 core_clk chains are ordered along the clock tree.
 
-.. list-table:: Scan chains (scan shift simulation of run route_r5_top, tiles of route_r5)
+.. list-table:: Scan chains (scan shift simulation of run route_r7_top, tiles of route_r5)
    :header-rows: 1
    :widths: 20 40 15 25
 
@@ -667,12 +659,11 @@ core_clk chains are ordered along the clock tree.
 
 That is 2,217 scan flip-flops in each tile and 7,184 in the top, 16,052 in
 all. The longest chain takes 1,015 shift cycles, 10.15 us at 100 MHz. The
-simulation of route_r5_top flushed all 40 chains with every flip-flop seen
-in place. In shift mode the sign-off run of route_r5_top found +509.6 ps of
-setup slack at SS and the hold miss of 0.9 ps at FF that "Open items"
-lists. The scan flip-flops have only an inverting output, so a chain
-inverts its data once for each flip-flop, and your patterns must allow for
-it. Hold core_rst_n and reg_rst_n high during shift, because with scan_mode
+simulation of route_r7_top flushed all 40 chains with every flip-flop seen
+in place. In shift mode the sign-off run of route_r7_top found +797.4 ps of
+setup slack at SS and +11.6 ps of hold slack at FF. The scan flip-flops
+have only an inverting output, so a chain inverts its data once for each
+flip-flop, and your patterns must allow for it. Hold core_rst_n and reg_rst_n high during shift, because with scan_mode
 at 1 they act on the logic directly. The order of each chain is in the
 netlist.
 
@@ -680,7 +671,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff, one folder for
-each level. The views at hand are those of run route_r5_top with the tile of
+each level. The views are those of run route_r7_top with the tile of
 route_r5. You need the tile's netlist and parasitics as well as the top's,
 because the top netlist instantiates mvu_tile four times. The constraint
 files source sdc.tcl of the signoff tool, which computes the budgets'
@@ -711,59 +702,24 @@ are estimates at every corner:
 - setup and hold slack on every path into or out of a memory, in the tiles
   and in the top (the constraints derate the memories by 10% instead of 5%
   for this reason);
-- the skew of 94.0 ps, whose earliest sink is a tile memory's clock pin;
+- the skew of 84.0 ps, whose earliest sink is a tile memory's clock pin;
 - every power and IR drop figure above.
 
-The port slacks, the insertion delay of 492.3 ps (latest sink a register)
+The port slacks, the insertion delay of 537.6 ps (latest sink a register)
 and the scan figures touch no memory.
 
 Open items
 ----------
 
-The figures in these notes are those of run route_r5_top. The top was
-rebuilt since (run route_r6_top), and sign-off read its routed database
-without the ECO stage: SIGNOFF OPEN, with every check passed but
-electrical. The table gives the misses of both runs; the next routed top
-will replace the figures of these notes.
+Both levels pass sign-off in the make signoff run of route_r7_top
+(commit 8e5930b), and every project check passes with them. Sign-off's
+drc check ran the kit's deck on 208 of the top's 1,040 windows, as the
+command draws them.
 
-.. list-table:: Sign-off misses
-   :header-rows: 1
-   :widths: 18 62 20
-
-   * - Check
-     - Miss
-     - Run
-   * - electrical
-     - 77 pins over the 320-ps slew limit at SS (worst 1.399 ns), most of
-       them on the 48 loads of a NAND2x1 of scan_mode, whose output carries
-       76.9 fF against 46.08 fF in shift mode
-     - route_r5_top
-   * - electrical
-     - 3 pins over the 320-ps slew limit at SS (worst 343.8 ps), all port
-       buffers that placement had put 155 to 170 um from their ports
-       (scan_in[4], scan_out[0], scan_in[6]); the flow now places port
-       buffers beside their ports
-     - route_r6_top
-   * - slack
-     - hold at FF misses by 0.9 ps on one scan path inside the top, in both
-       modes; passes in route_r6_top (setup +14.2 ps, hold +14.1 ps)
-     - route_r5_top
-   * - clocks
-     - clock slew of 88.2 ps against 60 ps at TT on 18 pins; passes in
-       route_r6_top
-     - route_r5_top
-   * - ir
-     - 3.23% on VDD and 2.86% on VSS against the top's 2.5%; route_r6_top
-       reads 1.92% and 1.84% with the tiles at their own power
-     - route_r5_top
-   * - drc
-     - 8 markers of M6.W.3 and M7.W.3 at line ends of the clock trunk, whose
-       wires are twice the minimum width; passes in route_r6_top
-     - route_r5_top
-
-Flat timing of route_r6_top with its tiles passes (setup +14.2 ps, hold
-+3.8 ps at FF, insertion 462.5 ps, skew 98.9 ps over the 16,016 core_clk
-sinks), but its hold is under the +5 ps margin that the project keeps for
-paths out of a tile: the tile's fast Liberty view reads about 10 ps more
-hold on them than flat timing does. Until that is repaired, budget hold
-on the tiles' outputs from flat timing, not from the view.
+Flat timing of the top with its four tiles passes in both modes, with setup
++12.5 ps at SS and hold +11.5 ps at FF. It reads the input budgets about
+22 ps tighter than sign-off (in_data[38]: +12.5 ps flat, +36.5 ps at
+sign-off), because it counts them from the mean clock arrival over the
+tiles' registers too. Hold on the paths out of a tile reads +13.0 ps flat
+and +17.7 ps through the tile's fast Liberty view, both above the +5 ps
+margin that the project keeps for these paths.

@@ -712,6 +712,13 @@ top's chain 7, which holds the reg_clk flip-flops. Every input is driven by a
 BUFx4_ASAP7_75t_R and every output loads 5 fF. core_rst_n and reg_rst_n are
 asynchronous and go only to their reset synchronizers.
 
+The mean arrival depends on which registers are counted. Sign-off of the top
+counts the top's own registers, while flat timing of the top with its tiles
+counts the tiles' 12,000 registers too, and with the tiles balanced on the
+middle of their own spread that mean stands about 22 ps later (run
+route_r7_top). The top's ECO stage therefore keeps 30 ps of setup slack in
+the top's own timing, so that the input budgets hold in both views.
+
 Resets and clock gating
 -----------------------
 

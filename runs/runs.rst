@@ -297,6 +297,36 @@ router's count. A dash means that the stage was not reached.
      - --
      - 0 after 4 passes, 16 min
      - 2 cells resized for setup, 1 slew buffer, 8 nets routed again
+   * - route_r7_top
+     - d4401fd (from an empty build/)
+     - mvu_top
+     - global route
+     - 0 (+7.5)
+     - 0
+     - +20.0
+     - 0
+     - --
+     - skew 83.6 ps (flow); 4,210 hold buffers at the tree
+   * - route_r7_top
+     - d4401fd
+     - mvu_top
+     - detailed route, final report
+     - 0 (+13.5)
+     - 0
+     - +11.6
+     - --
+     - 0 after 8 passes, 26 min 2 s on 13 threads
+     - flat: setup -4.5 ps (port budget reference 22 ps later than the top's)
+   * - route_r7_top
+     - 8e5930b
+     - mvu_top
+     - ECO stage
+     - 0 (+30.5)
+     - 0
+     - +11.6
+     - --
+     - 0 after 4 passes, 9 min
+     - 11 cells resized for setup, 17 nets routed again
 
 Records:
 

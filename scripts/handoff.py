@@ -74,11 +74,19 @@ def parse_arguments():
     return parser.parse_args()
 
 
+def substitute(path, variables):
+    """A configuration path with its [vars] entries, at their defaults, in place."""
+    for name, value in variables.items():
+        path = path.replace(f"${name}", str(value))
+    return path
+
+
 def level_inputs(level, arguments, results, abstracts):
     """Every file that the hand-off of one level reads, by name."""
-    files = tomllib.loads((ROOT / f"signoff/{level}.toml").read_text())["files"]
-    odb = ROOT / files["odb"]
-    gds = ROOT / files["gds"]
+    config = tomllib.loads((ROOT / f"signoff/{level}.toml").read_text())
+    files = config["files"]
+    odb = ROOT / substitute(files["odb"], config.get("vars", {}))
+    gds = ROOT / substitute(files["gds"], config.get("vars", {}))
     if level in results:
         odb = results[level] / odb.name
         gds = results[level] / gds.name

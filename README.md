@@ -8,9 +8,9 @@ passes of one 64-bit broadcast vector, with a loop pipeline at the top
 (mvu_top) that dequantizes, applies piecewise-linear sigmoid and tanh,
 updates the LSTM cell and writes h back for the next step.
 
-![Routed engine, top with its four tiles, M2 and M4](runs/route_r6_top_gds.png)
+![Routed engine, top with its four tiles, M2 and M4](runs/route_r7_top_gds.png)
 
-The picture is the GDS of run route_r6_top, the top with its four tiles
+The picture is the GDS of run route_r7_top, the top with its four tiles
 merged (397.8 x 251.6 um, M2 and M4 drawn, flow/common/gds_picture.py):
 four tiles (R0, MX, MY and R180) with their ten weight memories each,
 around the spine that holds the top's logic and four memories. Streams are
@@ -21,34 +21,32 @@ routed tile alone is in runs/route_r5_tile.png.
 ## Targets
 
 Figures from sign-off are marked so; the others are the flow's own reports
-or the project's checks. The tile is run route_r5 (sign-off again on 21
-December 2026 at commit 2e4f1d3). The top is run route_r6_top, built by the
-flow of commits 1b8ad1e, c425a78 and cd3b2fe, as the flow routed it: its
-ECO stage was stopped (runs/route_r6_top.rst), and sign-off, flat timing
-and the own checks read the flow's routed top (`signoff run
-signoff/mvu_top.toml -D variant=base`, with the configuration of commit
-ee2b413).
+or the project's checks. The tile is run route_r5, rebuilt from an empty
+build/ at commit d4401fd with the same netlist and DEF. The top is
+run route_r7_top, built from an empty build/ by the flow of commit
+d4401fd, with its ECO stage from commit 8e5930b; sign-off, flat timing and
+the own checks read it in the `SIGNOFF_RECORD=1 make signoff` run of
+commit 8e5930b (runs/route_r7_top.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); top setup +14.2 ps, hold +14.1 ps (sign-off); top with its tiles, flat: setup +14.2 ps, hold +3.8 ps | route_r5, route_r6_top |
-| Hold margin at FF, top and flat | >= +5 ps (closure) | top +14.1 ps; flat +3.8 ps on a path out of a tile (missed) | route_r6_top |
+| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); top setup +36.5 ps, hold +11.6 ps (sign-off); top with its tiles, flat: setup +12.5 ps, hold +11.5 ps | route_r5, route_r7_top |
+| Hold margin at FF, top and flat | >= +5 ps (closure) | top +11.6 ps; flat +11.5 ps | route_r7_top |
 | LSTM step, 64 units, 64-element input | <= 300 cycles | 237 | bench workload, commit 871ef18 |
 | Recurrent loop | <= 30 cycles | 23 (24 when a step's last unit is fifth in its pass) | bench workload |
-| SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT); top 0 (46,103 RVT, 11,493 LVT), both routed | route_r5, route_r6_top |
+| SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT); top 0 (45,733 RVT, 11,571 LVT), both routed | route_r5, route_r7_top |
 | Tile utilization | 52% | 51.9% placed, 53.2% routed | place_r5, route_r5 |
 | Channels between tiles | <= 10 um | mid channel 8.6 um | place_r5 |
-| Outline | about 3:2; die area at most 100,100 um2 (top), 19,130 um2 (tile) | 1.58 (397.764 x 251.640 um, 100,093 um2); tile 19,127 um2 (sign-off goals pass) | route_r5, route_r6_top |
-| Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation of the routed databases | route_r5, route_r6_top |
-| Insertion delay, skew | <= 595 ps, <= 100 ps | 462.5 ps and 98.9 ps over all 16,016 core_clk sinks, tiles included (flat; earliest sink a tile memory) | route_r6_top |
-| Clock slew at TT | 60 ps | sign-off's clocks check passes; 48.5 ps at worst in the flow's report | route_r6_top |
-| Slew at SS | 320 ps | 3 port-buffer pins at up to 343.8 ps (sign-off, open) | route_r6_top |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top 1.92% VDD, 1.84% VSS with the tiles at 60.7 mW each (sign-off) | route_r5, route_r6_top |
-| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 3 h 42 min, 0 violations after 8 passes; passes 5 and 6 on one worker, 19 and 17 min (missed) | route_r6_top |
-| | | 25 min, 0 violations after 7 passes, no pass over 9 min, none on one worker over 30 s (experiment; the flow of ee2b413 not yet rebuilt) | drt_load_r7_top |
-| make signoff from an empty build/ | <= 6 h on 15 cores | not run | |
+| Outline | about 3:2; die area at most 100,100 um2 (top), 19,130 um2 (tile) | 1.58 (397.764 x 251.640 um, 100,093 um2); tile 19,127 um2 (sign-off goals pass) | route_r5, route_r7_top |
+| Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation of the routed databases | route_r5, route_r7_top |
+| Insertion delay, skew | <= 595 ps, <= 100 ps | 537.6 ps and 84.0 ps over all 16,016 core_clk sinks, tiles included (flat) | route_r7_top |
+| Clock slew at TT | 60 ps | sign-off's clocks check passes; 48.3 ps at worst in the flow's report | route_r7_top |
+| Slew at SS | 320 ps | sign-off's electrical check passes | route_r7_top |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top 1.92% VDD, 1.84% VSS with the tiles at 60.7 mW each (sign-off) | route_r5, route_r7_top |
+| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 26 min 2 s on 13 threads, 0 violations after 8 passes; passes of 7:49, 9:24, 5:34 and 2:15, the other four under 40 s | route_r7_top |
+| make signoff from an empty build/ | <= 6 h on 15 cores | not met in one run: from an empty build/ to the routed top 2 h 29 min (commit d4401fd); ECO stage, both sign-off runs and the own checks 1 h 13 min (commit 8e5930b) | route_r7_top |
 | Tile cells | about 25,000 | 19,025 logic cells routed (20,314 placed with scan) | route_r5, place_r5 |
-| Top's own cells | about 18,000 | 57,596 routed | route_r6_top |
+| Top's own cells | about 18,000 | 57,304 routed | route_r7_top |
 | Total cells, memories | about 118,000, 36 | 130,922 placed, 44 | place_r5 |
 
 TILE_ROWS was set to 5 by the sizing rule: the trial at 4 placed 16,283
@@ -60,61 +58,44 @@ function was cut or added to meet an estimate.
 
 ## Status
 
-The design is not signed off.
+Both levels are signed off: `SIGNOFF_RECORD=1 make signoff` at commit
+8e5930b gave SIGNOFF PASS for mvu_tile and mvu_top, and every own check
+passed (12 of 12 steps). `signoff run signoff/mvu_tile.toml --release` passes; the top's release run
+had not ended at this commit.
 
 Closed:
 
-- The tile is routed to GDS and passes `signoff run signoff/mvu_tile.toml`
-  (SIGNOFF PASS, run route_r5; again on 21 December 2026).
-- Sign-off of the top's routed database (route_r6_top, the flow's own
-  route): SIGNOFF OPEN, 28 checks passed, electrical open. Every miss of
-  route_r5_top but the slew class is gone: slack (setup +14.2 ps, hold
-  +14.1 ps in both modes), clocks, ir (1.92% VDD, 1.84% VSS with the tiles
-  at their own power), drc (208 of 1,040 windows, no marker judged), lvs,
-  levels and the die-area goals pass.
-- Flat timing of the top with its four tiles passes in both modes at both
-  corners (setup +14.2 ps, hold +3.8 ps), as do the scan shift simulation
-  of all 40 chains and the tile's 8, the Vt report (no SLVT cell), the
-  floorplan check, the four-state reset simulation and every check's
-  self-test (build/owncheck_base on 21 December 2026).
+- The tile passes `signoff run signoff/mvu_tile.toml` (SIGNOFF PASS, run
+  route_r5 rebuilt from an empty build/), and under the release bars
+  (`--release`).
+- The top passes `signoff run signoff/mvu_top.toml` (SIGNOFF PASS, 29 checks, run
+  route_r7_top after its ECO stage): slack, electrical, clocks, ir, drc,
+  lvs, levels and the die-area goals included.
+- Flat timing of the top with its four tiles: setup +12.5 ps and hold +11.5 ps at worst over both modes and corners, insertion 537.6 ps and skew 84.0 ps over all 16,016 core_clk sinks.
+- The scan shift simulation of all 40 chains of the top and the tile's 8,
+  the Vt report (no SLVT cell), the floorplan check, the four-state reset
+  simulation and each check's self-test pass (build/owncheck).
+- Detailed routing of the top: 26 min 2 s on 13 threads, no pass over
+  9 min 24 s and the last four under 40 s each (route_r6_top took 3 h 42
+  min).
 
-Open (signoff/pending):
+Open:
 
-- electrical: 3 pins over the 320-ps slew limit at SS, all port buffers
-  that global placement had pulled 155 to 170 um from their ports (scan_in[4],
-  scan_out[0], scan_in[6]). The ECO stage's three buffers cost a whole
-  second detailed route, stopped after 3 h 20 min with 13 violations on one
-  worker. The base flow now moves each port buffer beside its port before
-  design repair (flow/mvu_top/port_buffers.tcl, commit ee2b413); in run
-  drt_load_r7_top every port buffer then stood within 8 um of its port,
-  and its final report had one slew pin left, of a new kind: the net from
-  a tile's scan_out[5] pin to the port buffer, 130 um on the tile's output
-  driver (355.6 ps). Such buffers now go halfway between the port and the
-  tile pin (run drt_load_r7c_top: no port-buffer net to a tile over 100
-  um, the farthest port net 86.9 um), judged at placement only.
-- Hold margin in flat timing: +3.8 ps at FF against the +5 ps that closure
-  asks, on a path from a tile's output register into the top, where the
-  tile's fast Liberty view reads about 10 ps more hold than flat timing.
-- Detailed routing of the top: route_r6_top took 3 h 42 min. Commit
-  ee2b413 folds the routing-load changes of run drt_load_r7_top into the
-  base flow: the tree builder without its own spacing rule, clock nets
-  from M4, and global-route adjustments of 0.5 on M2 and 0.4 on M3. At
-  global route they moved 36,000 tracks of demand off M2 and 42,000 off M3
-  with no overflow, and the experiment's detailed routing on 13 threads
-  ended with no violation in 25 minutes, no pass over 9 minutes
-  (runs/drt_load_r7_top.rst). Its final report gives setup +9.1 ps and
-  hold +12.7 ps, but every clock arrival moved about 40 ps later and the
-  top's skew grew from 53.1 to 63.9 ps, which flat timing (98.9 ps of
-  100 in route_r6_top) must judge. The target stays open until a rebuild with
-  the flow of ee2b413 (run route_r7_top) repeats it and sign-off reads
-  that top.
-- `make signoff` from an empty build/ has not been timed. scripts/signoff.sh
-  builds the top while the tile's sign-off runs; SIGNOFF_TOP_VARIANT=base
-  judges the flow's routed top without the ECO stage.
-
-The figures above come from the flow of commit 2e4f1d3. Commit ee2b413
-changes the top's placement, clock tree and global routing, so a rebuild
-from it gives a new run (route_r7_top) that no record holds yet.
+- The from-empty target is not shown by one run. The run that started from
+  an empty build/ (commit d4401fd) built both levels and the tile's
+  sign-off passed, but its top sign-off was stopped, and the ECO stage
+  changed after it (setup margin, commits 6cf1d0e and 8e5930b). Its stage
+  times and those of the second run add up to about 3 h 45 min
+  (runs/route_r7_top.rst).
+- Flat timing reads input setup about 22 ps worse than sign-off, because
+  it counts the port budgets from the mean clock arrival over the tiles'
+  registers too; the ECO stage keeps 30 ps in the top's own timing to
+  cover it (specification, "Port budgets").
+- The top's Liberty views carry clock tree path arcs whose min exceeds
+  their max, as write_timing_model writes them; time the clock from the
+  netlists and SPEF (integration notes).
+- sign-off's drc check runs the deck on 208 of the top's 1,040 windows, as
+  the command draws them.
 
 RTL freeze is declared at commit f4e909a, the last commit that changed
 rtl/. None of the misses calls for an RTL change. The outline is fixed at
@@ -163,7 +144,8 @@ floorplan check, the four-state reset simulation and each check's
 self-test. Flat timing with insertion delay and skew over every sink comes
 last, since it reads both sign-off runs' netlists and parasitics. Each
 step's log is in build/owncheck/logs. With SIGNOFF_RECORD=1 the sign-off
-runs write their figures to runs/signoff.csv. `make handoff`
+runs write their figures to runs/signoff.csv; with SIGNOFF_RELEASE=1 they
+apply the release bars and compare their figures with that record instead. `make handoff`
 (scripts/handoff.py) copies the views that sign-off and flat timing judged
 into build/handoff with a manifest, and writes a stand-alone SDC of each
 level for each mode and corner.
