@@ -712,7 +712,8 @@ Open items
 ----------
 
 Both levels pass sign-off in the make signoff run of route_r7_top
-(commit 8e5930b), and every project check passes with them. Sign-off's
+(commit 8e5930b), and every project check passes with them. Both also
+pass under the release bars, and this is release 1.0 (tag v1.0). Sign-off's
 drc check ran the kit's deck on 208 of the top's 1,040 windows, as the
 command draws them.
 

@@ -120,6 +120,18 @@ SLVT cell (runs/route_r7_top_vt.txt); runs/route_r7_top_flat.txt holds
 flat timing's tables. The drc check ran the kit's deck on 208 of the die's
 1,040 windows, as sign-off draws them.
 
+Release
+-------
+
+``signoff run signoff/mvu_top.toml --release`` on the same top, after the
+record above was committed (commit aa51111), took 42 min on 12 cores:
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mvu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile passed the same bars at commit d4401fd (29 passed, its record
+check 16 of 16). The release commit is tagged v1.0.
+
 Not run or not met
 ------------------
 

@@ -327,6 +327,16 @@ router's count. A dash means that the stage was not reached.
      - --
      - 0 after 4 passes, 9 min
      - 11 cells resized for setup, 17 nets routed again
+   * - route_r7_top, sign-off
+     - 8e5930b (make signoff), aa51111 (release)
+     - mvu_top
+     - sign-off
+     - 0 (+36.5)
+     - 0
+     - +11.6
+     - --
+     - 0 (drc on 208 windows)
+     - SIGNOFF PASS (29), release PASS (30); flat setup +12.5 ps, hold +11.5 ps, skew 84.0 ps
 
 Records:
 
@@ -353,3 +363,5 @@ Records:
   changes, judged at global route.
 - clock_balance_r8_top.rst: each tile's clock spread in the top's balance,
   the fast view's clock-to-output tables, and setup repair in the ECO stage.
+- route_r7_top.rst: the release build from an empty build/, its ECO stage,
+  sign-off and release.

@@ -60,17 +60,18 @@ function was cut or added to meet an estimate.
 
 Both levels are signed off: `SIGNOFF_RECORD=1 make signoff` at commit
 8e5930b gave SIGNOFF PASS for mvu_tile and mvu_top, and every own check
-passed (12 of 12 steps). `signoff run signoff/mvu_tile.toml --release` passes; the top's release run
-had not ended at this commit.
+passed (12 of 12 steps). Under the release bars (`signoff run --release`, which also compares
+the figures with runs/signoff.csv) mvu_tile passes with 29 checks and
+mvu_top with 30. This is release 1.0, tagged v1.0.
 
 Closed:
 
 - The tile passes `signoff run signoff/mvu_tile.toml` (SIGNOFF PASS, run
-  route_r5 rebuilt from an empty build/), and under the release bars
-  (`--release`).
-- The top passes `signoff run signoff/mvu_top.toml` (SIGNOFF PASS, 29 checks, run
-  route_r7_top after its ECO stage): slack, electrical, clocks, ir, drc,
-  lvs, levels and the die-area goals included.
+  route_r5 rebuilt from an empty build/), also with `--release`.
+- The top passes `signoff run signoff/mvu_top.toml` (SIGNOFF PASS, 29
+  checks, run route_r7_top after its ECO stage), also with `--release`
+  (30 checks): slack, electrical, clocks, ir, drc, lvs, levels and the
+  die-area goals included.
 - Flat timing of the top with its four tiles: setup +12.5 ps and hold +11.5 ps at worst over both modes and corners, insertion 537.6 ps and skew 84.0 ps over all 16,016 core_clk sinks.
 - The scan shift simulation of all 40 chains of the top and the tile's 8,
   the Vt report (no SLVT cell), the floorplan check, the four-state reset
