@@ -129,8 +129,10 @@ record above was committed (commit aa51111), took 42 min on 12 cores:
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS mvu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The tile passed the same bars at commit d4401fd (29 passed, its record
-check 16 of 16). The release commit is tagged v1.0.
+The tile passed the same bars at commit d4401fd and again at the release
+commit 7b2acbf (29 passed, its record check 16 of 16 each time). The
+release commit is tagged v1.0; make handoff at it wrote 62 files and
+MANIFEST.tsv in 11 min 47 s.
 
 Not run or not met
 ------------------

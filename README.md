@@ -62,7 +62,10 @@ Both levels are signed off: `SIGNOFF_RECORD=1 make signoff` at commit
 8e5930b gave SIGNOFF PASS for mvu_tile and mvu_top, and every own check
 passed (12 of 12 steps). Under the release bars (`signoff run --release`, which also compares
 the figures with runs/signoff.csv) mvu_tile passes with 29 checks and
-mvu_top with 30. This is release 1.0, tagged v1.0.
+mvu_top with 30. This is release 1.0: commit 7b2acbf, tagged v1.0, run
+route_r7_top. At that commit the tile passed `--release` again (29
+checks), and `make handoff RUN=route_r7_top` wrote the 62 views of both
+levels with their manifest into build/handoff.
 
 Closed:
 
