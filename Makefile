@@ -189,13 +189,15 @@ floorplan-check-selftest: tile-place
 -include $(PROJECT_ROOT)/flow/mvu_top/top.mk
 
 # Top abstract, for the chip: one session for each corner, from the routed
-# top after its ECO
+# top after its ECO. flow/mvu_top/abstract.tcl runs flow/common/abstract.tcl
+# and then times the clock ports' clock tree path arcs over every sink, the
+# tiles' own insertion included.
 
 .PHONY: top-abstract do-top-abstract
 
 top-abstract: top-eco
 	@$(STAMP) --name top-abstract --stamp $(TOP)/abstract.stamp --after $(TOP)/eco.stamp \
-	  --files $(TOP_SETTINGS) $(PROJECT_ROOT)/flow/common/abstract.tcl \
+	  --files $(TOP_SETTINGS) $(PROJECT_ROOT)/flow/common/abstract.tcl $(TOP_FLOW)/abstract.tcl \
 	  --outputs $(TOP)/abstract/mvu_top.lef $(TOP)/abstract/mvu_top_slow.lib $(TOP)/abstract/mvu_top_typical.lib \
 	  $(TOP)/abstract/mvu_top_fast.lib \
 	  -- $(MAKE) --no-print-directory do-top-abstract
@@ -204,7 +206,7 @@ do-top-abstract:
 	for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(TOP_ECO_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 	    ABSTRACT_DIR=$(TOP)/abstract ABSTRACT_SDC=$(TOP_FLOW)/func.sdc \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
 # Hand-off views and sign-off of both levels
