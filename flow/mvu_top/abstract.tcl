@@ -1,21 +1,15 @@
-# Top abstract: flow/common/abstract.tcl, then the clock tree path arcs
+# Top abstract
 #
 # Run as flow/common/abstract.tcl is, once for each corner in a session of
 # its own (make top-abstract).
 #
-# write_timing_model gives the top's clock ports min_clock_tree_path and
-# max_clock_tree_path arcs that match no sink: in the slow view of run
-# route_r7_top, core_clk read 241.7 ps (min) and 251.1 ps (max) rising and
-# 416.3 ps (min) above 269.9 ps (max) falling, where the sinks' rising
-# arrivals span about 230 to 490 ps before the tiles' own insertion. The
-# tiles are macros whose sinks lie beyond their clock pin, by their views'
-# own min_clock_tree_path and max_clock_tree_path. clock_tree_path_arcs
-# times every sink of each clock port again, with the tiles' internal
-# insertion added, and writes the earliest arrival into the min arc and the
-# latest into the max arc, for each edge. The arrivals are taken without
-# derate, as the clock-to-output tables are (the level above derates the
-# arcs). A clock port whose arcs are missing, or whose sinks have no
-# arrival, stops the run.
+# write_timing_model's clock tree path arcs on the top's clock ports match
+# no sink. It leaves out the tiles' sinks beyond their clock pins, and its
+# max can lie below its min (slow view of route_r7_top, core_clk falling:
+# 416.3 ps min, 269.9 ps max). Time every sink of each clock port again
+# without derate, as the clock-to-output tables are, add each tile's own
+# insertion from its view, and write the earliest and latest arrival of
+# each edge into the arcs (route_r7_top, slow, rising: 392.1 and 484.1 ps).
 
 source [file join [file dirname [file normalize [info script]]] .. common abstract.tcl]
 
