@@ -53,6 +53,17 @@ proc clocked_output_arcs {lib side} {
   set arrival [dict create]
   dict for {load entries} $wanted {
     set_load $load [all_outputs]
+
+    # Read the wires again: the timer keeps the reduced wire models of the
+    # load that the SDC set, so every load below it would read that load's
+    # arrival (route_r7_top: the fast view's 1.44 and 2.88 fF points held
+    # the 5 fF arrival, 5.1 ps late, and hold out of a tile read 4.7 ps
+    # better than flat timing).
+    if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) != ""} {
+      read_spef $::env(ABSTRACT_SPEF)
+    } else {
+      estimate_parasitics -placement
+    }
     foreach entry [lsort -unique $entries] {
       lassign $entry pin rf
       set ends [find_timing_paths -path_delay $side -${rf}_to [get_ports $pin]]
