@@ -902,6 +902,22 @@ hundreds of picoseconds of setup slack at FF. The setup and hold arcs of the
 inputs are write_timing_model's own: the largest margin over the paths,
 without derate.
 
+Each load must be timed with the wires read again (the SPEF, or the
+placement estimate of a placed block). The timer keeps the wire models that
+it reduced for the load of the constraints (5 fF), so without a new read
+the 1.44 and 2.88 fF points of every table held the 5 fF arrival. In the
+tile's fast view of run route_r7_top they were 5.0 to 5.7 ps late, and hold
+out of a tile read +17.7 ps through the view against +13.0 ps flat. With
+the wires read again the same path reads +12.6 ps through the view, and the
+worst 40 paths out of a tile read within 1.5 ps of flat timing.
+
+The top's clock ports carry min_clock_tree_path and max_clock_tree_path
+arcs for the level above. write_timing_model leaves out the sinks inside
+the tiles and can write a max below the min (route_r7_top, slow view,
+core_clk falling: 416.3 ps min, 269.9 ps max), so the top's views time every
+sink again without derate, add each tile's own arcs at its clock pin, and
+write the earliest and latest arrival of each edge.
+
 Synthesis
 ---------
 

@@ -365,3 +365,6 @@ Records:
   the fast view's clock-to-output tables, and setup repair in the ECO stage.
 - route_r7_top.rst: the release build from an empty build/, its ECO stage,
   sign-off and release.
+- views_r7_top.rst: the tile's fast view against flat timing on the paths
+  out of a tile, the stale low-load points of every clock-to-output table,
+  and the top's clock tree path arcs.
