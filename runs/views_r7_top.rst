@@ -84,6 +84,38 @@ the worst 40 out-of-tile hold endpoints that both analyses list read from
 -0.53 to +1.50 ps of flat timing (median -0.37 ps), where the old view read
 +2.91 to +4.87 ps (median +4.41 ps).
 
+The tile's views written at commit 3cfeb13 (from a layout identical to
+route_r5) differ from route_r5's views as follows, over all 338
+clock-to-output tables (new minus old, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load (fF)
+     - Slow view
+     - Fast view
+   * - 1.44
+     - -12.60 to -8.29
+     - -5.66 to -4.48
+   * - 2.88
+     - -7.42 to -4.80
+     - -3.30 to -2.59
+   * - 5.76
+     - +0.43 to +2.78
+     - +0.29 to +1.66
+   * - 11.52
+     - +0.57 to +7.92
+     - +0.45 to +4.43
+   * - 23.04
+     - +0.88 to +9.60
+     - +0.79 to +5.81
+   * - 46.08
+     - +1.45 to +12.95
+     - +1.44 to +8.53
+   * - 92.16
+     - +3.51 to +19.67
+     - +3.46 to +17.25
+
 .. list-table::
    :header-rows: 1
 
