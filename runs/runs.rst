@@ -338,6 +338,47 @@ router's count. A dash means that the stage was not reached.
      - 0 (drc on 208 windows)
      - SIGNOFF PASS (29), release PASS (30); flat setup +12.5 ps, hold +11.5 ps, skew 84.0 ps
 
+   * - route_r9_top
+     - be27e83 (from an empty build/)
+     - mvu_top
+     - global route
+     - 0 (+9.6)
+     - 0
+     - +20.0
+     - 0
+     - --
+     - skew 84.1 ps (flow); 4,206 hold buffers at the tree; first top on the re-timed tile views
+   * - route_r9_top
+     - be27e83
+     - mvu_top
+     - detailed route, final report
+     - 0 (+21.8)
+     - 0
+     - +6.6
+     - --
+     - 0 after 7 passes, 8 min 21 s on 13 threads
+     - skew 89.2 ps, insertion 521.2 ps (flow)
+   * - route_r9_top
+     - be27e83
+     - mvu_top
+     - ECO stage
+     - 0 (+35.5)
+     - 0
+     - +6.6
+     - --
+     - 0 after 4 passes, 3 min 37 s
+     - 3 cells resized for setup, 3 buffers for slew, 11 nets routed again
+   * - route_r9_top, sign-off
+     - be27e83 (make signoff from an empty build/, 1 h 26 min 43 s)
+     - mvu_top
+     - sign-off
+     - 0 (+40.1)
+     - 0
+     - +6.6
+     - --
+     - 0 (drc on 208 windows)
+     - SIGNOFF PASS (29), tile SIGNOFF PASS (28), 12 of 12 own checks; flat setup +19.4 ps, hold +6.6 ps, skew 85.6 ps
+
 Records:
 
 - trial_r4.rst: the first synthesis and placement of both levels at
@@ -368,3 +409,5 @@ Records:
 - views_r7_top.rst: the tile's fast view against flat timing on the paths
   out of a tile, the stale low-load points of every clock-to-output table,
   and the top's clock tree path arcs.
+- route_r9_top.rst: one make signoff from an empty build/ (both levels
+  SIGNOFF PASS, every own check passing) on the re-timed tile views.

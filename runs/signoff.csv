@@ -15,16 +15,16 @@ mvu_tile,timed_endpoints,10700
 mvu_tile,wire_length_um,133971
 mvu_top,bench_lstm_step_cycles,237
 mvu_top,bench_recurrent_loop_cycles,23
-mvu_top,cell_area_um2,7559.34
+mvu_top,cell_area_um2,7545.72
 mvu_top,core_area_um2,96131.3
 mvu_top,die_area_um2,100093
 mvu_top,excepted_endpoints,4834
 mvu_top,exceptions,20
-mvu_top,hold_slack_ns,0.011597
+mvu_top,hold_slack_ns,0.006622
 mvu_top,max_delays_ns,7.111
 mvu_top,period_ns,1.111
-mvu_top,power_mw,271.81
-mvu_top,setup_slack_ns,0.036505
+mvu_top,power_mw,271.729
+mvu_top,setup_slack_ns,0.04007
 mvu_top,synth_cells,50827
 mvu_top,timed_endpoints,30634
-mvu_top,wire_length_um,400619
+mvu_top,wire_length_um,400694

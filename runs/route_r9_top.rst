@@ -1,0 +1,144 @@
+Top route, ninth revision: one make signoff from an empty build/
+================================================================
+
+Run route_r9_top is both levels built and signed off by one
+``SIGNOFF_RECORD=1 make signoff`` from an empty build/ at commit be27e83,
+started at 12:44:56 UTC on 22 December 2026 on a 15-core machine (48 GB).
+The flow is that of commit 3cfeb13: route_r7_top's flow with the block views
+whose clock-to-output tables are timed again after each output load
+(runs/views_r7_top.rst), so this is the first top placed, routed and
+repaired on the re-timed tile views. Commits after 3cfeb13 up to be27e83
+change records only. The same run rebuilt the tile; its sign-off figures are
+route_r5's, unchanged in runs/signoff.csv.
+
+The run ended with exit status 0 after 1 h 26 min 43 s (5,203 s):
+
+    SIGNOFF PASS mvu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mvu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat: FLAT TIMING PASS, CLOCK TREE PASS
+    signoff: failed steps: none
+    12 passed, 0 failed
+
+The stage times below are about a third of route_r7_top's. The machine was
+replaced between the two runs; the earlier one's processor was not recorded,
+so the cause of the difference is not known. The results do not depend
+on it: the top's detailed routing passes left the same violation counts
+(14,264, 1,643, 1,117, 17, 4, 4, 0) as a run of commit 3cfeb13 on the
+earlier machine, which that machine's shutdown cut off before its ECO
+stage, and the tile's sign-off figures equal route_r5's.
+
+Build from an empty build/
+--------------------------
+
+=================================  ============  ==========
+Stage                              Ended (UTC)   Time
+=================================  ============  ==========
+Library set                        12:45         under 1 min
+Tile synthesis to placement        12:49         4 min
+Tile clock tree                    12:50         1 min
+Tile routing                       13:04         14 min
+Tile GDS and views                 13:08         4 min
+Tile sign-off (beside the top)     13:15         7 min 24 s
+Top synthesis and floorplan        13:09         2 min
+Top placement                      13:16         6 min
+Top clock tree                     13:20         4 min
+Top global route                   13:25         5 min
+Top detailed route                 13:36         10 min
+Top final report and GDS           13:40         4 min
+Top ECO stage                      13:51         11 min 27 s
+Own checks (beside sign-off)       13:58         6 min 31 s
+Top sign-off                       14:07         15 min 19 s
+Flat timing                        14:12         4 min 50 s
+=================================  ============  ==========
+
+The own checks are the scan shift simulations, the Vt report, the
+floorplan check, the four-state reset simulation and the self-tests; flat
+timing follows both sign-off runs. The times come from the logs'
+modification times and from the step times in build/owncheck/logs
+(``*.seconds``). The tile's views were written one
+corner a session (abstract_slow, abstract_typical, abstract_fast).
+
+Base flow
+---------
+
+==========================  ==============================================
+Stage                       Flow's figures (setup at SS, hold at FF)
+==========================  ==============================================
+Clock tree                  skew 83.0 ps over 7,116 core_clk sinks; 129
+                            balance pads; 18 leaves split; 4,206 hold
+                            buffers; setup +18.3 ps, hold +16.9 ps
+Global route                no overflow (21.45% of the resources); 95 hold
+                            buffers; setup +9.6 ps, hold +20.0 ps, skew
+                            84.1 ps
+Detailed route, 13 threads  0 violations after 7 passes in 8 min 21 s:
+                            14,264, 1,643, 1,117, 17, 4, 4, 0 (2:39, 2:39,
+                            2:07, 0:39, then under 10 s each); peak
+                            11.8 GB
+Final report                setup +21.8 ps, hold +6.6 ps, skew 89.2 ps,
+                            insertion 521.2 ps; worst clock slew at TT
+                            48.4 ps
+==========================  ==============================================
+
+ECO stage
+---------
+
+The stage found no leaf clock net over 50 ps at TT and no slew, capacitance
+or fanout violation in either scan_mode setting. repair_design at its 10%
+margin inserted 3 buffers on 2 nets; repair_timing -setup resized 3 cells
+(all by Vt swap) on the 2 endpoints under its 30-ps margin and took the
+worst setup from +21.8 to +35.5 ps; hold (+6.6 ps, above its 5-ps margin)
+needed nothing. 11 nets were routed again, with 106, 8, 1 and 0 violations
+in 3 min 37 s of detailed routing. After the stage: setup +35.5 ps, hold
++6.6 ps, skew 89.2 ps, insertion 521.2 ps.
+
+Sign-off
+--------
+
+==========================  ==================  ==================
+Figure                      route_r7_top        route_r9_top
+==========================  ==================  ==================
+Verdict, mvu_tile           SIGNOFF PASS        SIGNOFF PASS
+Verdict, mvu_top            SIGNOFF PASS        SIGNOFF PASS
+Setup, SS (sign-off)        +36.5 ps            +40.1 ps
+Hold, FF (sign-off)         +11.6 ps            +6.6 ps
+Setup, SS (flat)            +12.5 ps            +19.4 ps
+Hold, FF (flat)             +11.5 ps            +6.6 ps
+Insertion (flat, SS)        537.6 ps            533.4 ps
+Skew over 16,016 sinks      84.0 ps             85.6 ps
+Clock slew at TT            48.3 ps             48.4 ps
+IR drop, VDD and VSS        1.92%, 1.84%        1.92%, 1.84%
+Power                       271.81 mW           271.73 mW
+Standard cells              57,304              57,078
+Wire length                 400,619 um          400,694 um
+Detailed routing            26 min 2 s          8 min 21 s
+From an empty build/        two runs, about     1 h 26 min 43 s,
+                            3 h 45 min          one run
+==========================  ==================  ==================
+
+The worst hold at FF, in sign-off and flat alike, is inside the top's loop
+pipeline: u_loop.last_row_mask[3] to u_loop.g_stage[1].tag[3] at +6.6 ps
+(the flow's report names u_loop.u_reduce.unit_number[3] to
+u_loop.g_stage[1].tag[7], also +6.6 ps). It is 1.6 ps above the project's
++5 ps closure margin and 5 ps below route_r7_top's. The flow read +16.9 ps
+after the tree's hold repair and +20.0 ps at global route; the loss came
+with the routed wires, and the ECO stage repairs hold only below its 5-ps
+margin. Its cause was not read further in this run.
+
+Flat timing's setup (+19.4 ps) stays below sign-off's (+40.1 ps) by the
+port budget reference of route_r7_top's record. The scan shift simulation
+flushed all 40 chains of the top and the tile's 8; the Vt report counts no
+SLVT cell (runs/route_r9_top_vt.txt); runs/route_r9_top_flat.txt holds flat
+timing's tables, and runs/route_r9_top_gds.png the routed GDS. The drc check
+ran the kit's deck on 208 of the die's 1,040 windows, as sign-off draws
+them. runs/signoff.csv holds this run's figures (SIGNOFF_RECORD=1).
+
+Not run or not met
+------------------
+
+- The release bars (``--release``) were not applied to this build; release
+  1.0 (tag v1.0) stays route_r7_top, built before the view fix.
+- The paths out of a tile were not compared path by path between the
+  re-timed fast view and flat timing on this top; runs/views_r7_top.rst did
+  so on route_r7_top.
+- The loss of hold margin between global route and the routed top was not
+  traced.
