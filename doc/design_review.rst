@@ -30,7 +30,9 @@ says so. All eleven bench runs passed on the RTL and on the synthesized and
 routed netlists of both levels in the sign-off runs of route_r5 and
 route_r7_top (``make signoff`` at commit 8e5930b). The project's own checks that the table names (the
 four-state reset simulation, flat timing, the scan shift simulation and the
-floorplan check) ran in the same ``make signoff`` run.
+floorplan check) ran in the same ``make signoff`` run. They passed again, with
+sign-off's bench and gate-level simulation checks, in the ``make signoff``
+run of route_r9_top from an empty build/ (commit be27e83).
 
 .. list-table::
    :header-rows: 1

@@ -8,14 +8,16 @@ top's own logic and 4 memories. The behaviour at the pins is in the
 interface guide, and the floorplan, clocking and power plan behind these
 notes are in the specification.
 
-Sign-off of route_r7_top passed at both levels (see "Open items"). The
-figures measured on the layout come from run route_r7_top, the release run
-of the top, which was routed on the tiles of run route_r5, and from the LEF
+Sign-off passed at both levels for run route_r9_top, release 1.1 (see
+"Open items"). Its timing, clock, power and scan figures come from run
+route_r9_top, the top routed on the tiles of run route_r5, and from the LEF
 and Liberty views written from its database. The tile was built again for
-that run, and its netlist and DEF are identical to those of route_r5, so the
-figures of the tile alone still name route_r5. Each figure stands in a table
-that names its run. Limits and budgets come from the specification and do
-not change with a run.
+that run with the same sign-off figures as route_r5, so the figures of the
+tile alone still name route_r5. The outline, pin, power grid and bump tables
+were read on route_r7_top (release 1.0); the floorplan scripts that place
+them did not change for route_r9_top, whose floorplan check passed. Each
+figure stands in a table that names its run. Limits and budgets come from
+the specification and do not change with a run.
 
 Outline and placement
 ---------------------
@@ -246,50 +248,53 @@ pin.
      - Value
      - Run
    * - Insertion delay, latest sink (SS)
-     - 537.6 ps
-     - route_r7_top
+     - 533.4 ps
+     - route_r9_top
    * - Earliest sink (SS)
-     - 453.6 ps
-     - route_r7_top
+     - 447.8 ps
+     - route_r9_top
    * - Skew over all 16,016 core_clk sinks (SS)
-     - 84.0 ps
-     - route_r7_top
+     - 85.6 ps
+     - route_r9_top
    * - Sinks by level (SS)
-     - top 455 to 518 ps, tiles 454 to 538 ps
-     - route_r7_top
+     - top 451 to 521 ps, tiles 448 to 533 ps
+     - route_r9_top
    * - Latest sink and skew (FF)
-     - 353.8 ps, 73.0 ps
-     - route_r7_top
+     - 350.8 ps, 73.2 ps
+     - route_r9_top
    * - Mean arrival at the top's registers, midway between early and late
        (SS, TT, FF)
-     - 445.0, 338.8, 279.6 ps
-     - route_r7_top
+     - 442.4, 336.0, 276.6 ps
+     - route_r9_top
    * - Spread of the 352 core_clk port registers about that mean (SS)
-     - 20.2 ps (limit 55.6 ps)
-     - route_r7_top
+     - 17.2 ps (limit 55.6 ps)
+     - route_r9_top
    * - Worst clock slew (TT)
-     - 48.3 ps, no pin over the limit
-     - route_r7_top
+     - 48.4 ps, no pin over the limit
+     - route_r9_top
    * - Tile insertion, tile clock pin to latest sink (SS)
      - 275 ps
      - route_r5
    * - reg_clk, 87 sinks (SS)
-     - 187.9 to 208.3 ps, skew 20.4 ps
-     - route_r7_top
+     - 207.5 to 228.9 ps, skew 21.4 ps
+     - route_r9_top
    * - reg_clk mean arrival at the registers (SS, TT, FF)
-     - 185.4, 138.8, 113.3 ps
-     - route_r7_top
+     - 204.0, 154.2, 126.9 ps
+     - route_r9_top
 
 Insertion, skew and the sinks by level come from flat timing of the top with
 its four tiles, with the netlists and parasitics of both levels from the
-sign-off runs of route_r7_top. The mean arrival, the port register spread
+sign-off runs of route_r9_top. The mean arrival, the port register spread
 and the clock slew come from the clock check of the top's sign-off run.
 
-The Liberty models of the top also carry a clock tree path on core_clk (at
-SS, 242 to 416 ps), but these values do not agree with the flat figures (at
-TT they give 201 to 319 ps against a mean arrival of 338.8 ps), and the cause
-has not been read. Time the clock from the netlists and SPEF of both levels
-rather than from the Liberty.
+The Liberty models of the top also carry clock tree path arcs on both
+clocks, timed over every sink without derate, each tile's own insertion
+added at its clock pin. For core_clk rising they run from 384.6 to 480.0 ps
+at SS, 298.2 to 380.5 ps at TT and 247.5 to 324.2 ps at FF; for reg_clk
+rising from 155.5 to 179.9 ps at SS, 124.7 to 146.6 ps at TT and 106.0 to
+125.9 ps at FF (route_r9_top; the falling edges are in the Liberty). The
+flat figures above are derated by 5% and lie above them. For sign-off of
+the chip, time the clock from the netlists and SPEF of both levels.
 
 reg_clk runs at 100 MHz and is asynchronous to core_clk, so you may take it
 from any source. Its pin is in the west group, and the engine buffers it with
@@ -366,52 +371,52 @@ path from them is timed. Treat them as static.
      - Hold, FF
      - Run
    * - in_valid
-     - +56.5 ps
-     - +32.0 ps
-     - route_r7_top
+     - +40.9 ps
+     - +22.2 ps
+     - route_r9_top
    * - in_data
-     - +36.5 ps
-     - +26.3 ps
-     - route_r7_top
+     - +40.1 ps
+     - +22.9 ps
+     - route_r9_top
    * - in_last
-     - +240.1 ps
-     - +33.5 ps
-     - route_r7_top
+     - +269.1 ps
+     - +24.6 ps
+     - route_r9_top
    * - out_ready
-     - +58.0 ps
-     - +27.4 ps
-     - route_r7_top
+     - +44.5 ps
+     - +32.9 ps
+     - route_r9_top
    * - in_ready
-     - +143.0 ps
-     - +82.3 ps
-     - route_r7_top
+     - +150.4 ps
+     - +75.9 ps
+     - route_r9_top
    * - out_valid, out_data, out_last
-     - +107.4 ps
-     - +51.4 ps
-     - route_r7_top
+     - +112.2 ps
+     - +50.6 ps
+     - route_r9_top
    * - reg_req, reg_write, reg_addr, reg_wdata
-     - +4,921.0 ps
-     - +77.4 ps
-     - route_r7_top
+     - +4,986.5 ps
+     - +70.3 ps
+     - route_r9_top
    * - reg_ack, reg_rdata
-     - +4,965.1 ps
-     - +83.3 ps
-     - route_r7_top
+     - +4,977.3 ps
+     - +91.8 ps
+     - route_r9_top
    * - scan_in[38:0], scan_out[38:0]
-     - +116.3 ps
-     - +23.1 ps
-     - route_r7_top
+     - +122.9 ps
+     - +25.2 ps
+     - route_r9_top
 
 These slacks were read with the sign-off run's netlist, parasitics and
-constraints of route_r7_top. in_data has the least setup slack at SS
-(+36.5 ps), and in_valid and out_ready have less than 60 ps, so treat their
+constraints of route_r9_top. in_data has the least setup slack at SS
+(+40.1 ps), and in_valid and out_ready have less than 60 ps, so treat their
 500-ps budget as exact. Flat timing of the top with its tiles reads the same
-in_data path at +12.5 ps, because it counts the budget from the mean arrival
-over all 16,016 sinks, about 22 ps later than the mean at the top's own
+in_data path at +19.4 ps, because it counts the budget from the mean arrival
+over all 16,016 sinks, about 21 ps later than the mean at the top's own
 registers. Once you have the views, time the ports with the netlist and
 SPEF instead of the budgets.
 
-Most inputs present at most 2 fF, but the clocks, scan_mode and some of the
+Most inputs present at most 2.1 fF, but the clocks, scan_mode and some of the
 scan_in pins present more. Size your drivers for the loads below, because
 the budgets assume a BUFx4_ASAP7_75t_R on every input.
 
@@ -423,18 +428,18 @@ the budgets assume a BUFx4_ASAP7_75t_R on every input.
      - Capacitance
      - Run
    * - scan_in[39:0]
-     - 0.9 to 18.9 fF
-     - route_r7_top
+     - 0.9 to 21.1 fF
+     - route_r9_top
    * - reg_clk, core_clk, scan_mode
-     - 18.0, 11.3, 10.6 fF
-     - route_r7_top
+     - 22.7, 11.2, 6.1 fF
+     - route_r9_top
    * - reg_rst_n
      - 3.1 fF
-     - route_r7_top
+     - route_r9_top
    * - in_valid, in_data, in_last, out_ready, reg_req, reg_write, reg_addr,
        reg_wdata, scan_en, core_rst_n
-     - at most 2.0 fF
-     - route_r7_top
+     - at most 2.1 fF
+     - route_r9_top
 
 The figures are the pin capacitances of the top's slow Liberty model.
 
@@ -547,13 +552,13 @@ run.
    * - Top static drop, VDD and VSS
      - 1.92% (13.4 mV), 1.84% (12.8 mV), worst in u_tile_0 at
        (84.672, 60.837 um) and in u_tile_2 at (313.092, 60.453 um)
-     - route_r7_top
+     - route_r9_top
    * - Tile power, workload at TT
      - 60.7 mW, of which 55.5 mW in the memories
      - route_r5
    * - Top power, workload at TT
-     - 271.8 mW, of which 264.5 mW in macros
-     - route_r7_top
+     - 271.7 mW, of which 264.5 mW in macros
+     - route_r9_top
 
 The top's power counts each tile at the 60.71 mW of its own run, so it is
 the engine's total for the workload. The drops of the top and the tile come
@@ -600,7 +605,7 @@ clock.
 With scan_mode at 1 both pins act on the logic directly, without their
 synchronizers. The bench runs core_reset and reg_reset apply each reset
 alone in mid-traffic, and passed on the routed netlists in the sign-off run
-of route_r7_top.
+of route_r9_top.
 
 To start the engine after power-up:
 
@@ -628,7 +633,7 @@ scan_in and scan_out are paired by bit. Each tile has eight chains of its
 own, stitched by location after placement, and the top has eight, whose
 core_clk chains are ordered along the clock tree.
 
-.. list-table:: Scan chains (scan shift simulation of run route_r7_top, tiles of route_r5)
+.. list-table:: Scan chains (scan shift simulation of run route_r9_top, tiles of route_r5)
    :header-rows: 1
    :widths: 20 40 15 25
 
@@ -659,9 +664,9 @@ core_clk chains are ordered along the clock tree.
 
 That is 2,217 scan flip-flops in each tile and 7,184 in the top, 16,052 in
 all. The longest chain takes 1,015 shift cycles, 10.15 us at 100 MHz. The
-simulation of route_r7_top flushed all 40 chains with every flip-flop seen
-in place. In shift mode the sign-off run of route_r7_top found +797.4 ps of
-setup slack at SS and +11.6 ps of hold slack at FF. The scan flip-flops
+simulation of route_r9_top flushed all 40 chains with every flip-flop seen
+in place. In shift mode the sign-off run of route_r9_top found +815.0 ps of
+setup slack at SS and +6.6 ps of hold slack at FF. The scan flip-flops
 have only an inverting output, so a chain inverts its data once for each
 flip-flop, and your patterns must allow for it. Hold core_rst_n and reg_rst_n high during shift, because with scan_mode
 at 1 they act on the logic directly. The order of each chain is in the
@@ -671,7 +676,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff, one folder for
-each level. The views are those of run route_r7_top with the tile of
+each level. The views are those of run route_r9_top with the tile of
 route_r5. You need the tile's netlist and parasitics as well as the top's,
 because the top netlist instantiates mvu_tile four times. The constraint
 files source sdc.tcl of the signoff tool, which computes the budgets'
@@ -702,25 +707,29 @@ are estimates at every corner:
 - setup and hold slack on every path into or out of a memory, in the tiles
   and in the top (the constraints derate the memories by 10% instead of 5%
   for this reason);
-- the skew of 84.0 ps, whose earliest sink is a tile memory's clock pin;
+- the skew of 85.6 ps, whose earliest sink is a tile memory's clock pin;
 - every power and IR drop figure above.
 
-The port slacks, the insertion delay of 537.6 ps (latest sink a register)
+The port slacks, the insertion delay of 533.4 ps (latest sink a register)
 and the scan figures touch no memory.
 
 Open items
 ----------
 
-Both levels pass sign-off in the make signoff run of route_r7_top
-(commit 8e5930b), and every project check passes with them. Both also
-pass under the release bars, and this is release 1.0 (tag v1.0). Sign-off's
-drc check ran the kit's deck on 208 of the top's 1,040 windows, as the
-command draws them.
+Both levels pass sign-off in one ``SIGNOFF_RECORD=1 make signoff`` run
+from an empty build/ (route_r9_top, commit be27e83), and every project
+check passes with them. Both also pass under the release bars (commit
+840359b), and this is release 1.1. Sign-off's drc check ran the kit's deck
+on 208 of the top's 1,040 windows, as the command draws them.
 
 Flat timing of the top with its four tiles passes in both modes, with setup
-+12.5 ps at SS and hold +11.5 ps at FF. It reads the input budgets about
-22 ps tighter than sign-off (in_data[38]: +12.5 ps flat, +36.5 ps at
++19.4 ps at SS and hold +6.6 ps at FF. It reads the input budgets about
+21 ps tighter than sign-off (in_data[32]: +19.4 ps flat, +40.1 ps at
 sign-off), because it counts them from the mean clock arrival over the
-tiles' registers too. Hold on the paths out of a tile reads +13.0 ps flat
-and +17.7 ps through the tile's fast Liberty view, both above the +5 ps
-margin that the project keeps for these paths.
+tiles' registers too. Hold at FF, +6.6 ps at the top and flat, is on a path
+inside the loop pipeline and keeps 1.6 ps over the +5 ps margin that the
+project holds; route_r7_top had +11.6 ps. The paths out of a tile were
+compared between the tile's fast Liberty view and flat timing only on
+route_r7_top: after the views' fix they agreed within -0.5 to +1.5 ps on
+the worst 40 endpoints (hold out of a tile +12.6 ps through the view,
++13.0 ps flat).

@@ -146,4 +146,5 @@ Not run or not met
 - The top's views (make top-abstract) give the core_clk clock tree path
   arcs a min above the max (SS min fall 416 ps, max 270 ps), as
   write_timing_model wrote them; the integration notes tell you to time the
-  clock from the netlists and SPEF.
+  clock from the netlists and SPEF. flow/mvu_top/abstract.tcl replaces these
+  arcs from run route_r9_top on (runs/route_r9_top.rst).

@@ -132,11 +132,48 @@ timing's tables, and runs/route_r9_top_gds.png the routed GDS. The drc check
 ran the kit's deck on 208 of the die's 1,040 windows, as sign-off draws
 them. runs/signoff.csv holds this run's figures (SIGNOFF_RECORD=1).
 
+Release and hand-off
+--------------------
+
+``SIGNOFF_RELEASE=1 make signoff`` at commit 840359b, after the record
+above was committed, found every stage up to date and ran both sign-off runs
+under the release bars, the own checks and flat timing again in 28 min 11 s
+(exit status 0):
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mvu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mvu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    12 passed, 0 failed
+
+Flat timing read the same figures as above. ``make handoff RUN=route_r9_top``
+wrote 62 files and MANIFEST.tsv in 10 min 27 s, with the top's views from
+flow/mvu_top/abstract.tcl, one corner a session. Their clock tree path arcs,
+timed over every sink with the tiles' own insertion added at their clock
+pins, now run from the earliest to the latest sink:
+
+==============  =======================  =======================
+Corner          core_clk, rise (fall)    reg_clk, rise (fall)
+==============  =======================  =======================
+SS              384.6 to 480.0 ps        155.5 to 179.9 ps
+                (405.3 to 518.5)         (166.1 to 191.3)
+TT              298.2 to 380.5 ps        124.7 to 146.6 ps
+                (315.4 to 406.8)         (133.8 to 157.6)
+FF              247.5 to 324.2 ps        106.0 to 125.9 ps
+                (260.6 to 346.3)         (114.0 to 136.0)
+==============  =======================  =======================
+
+The earliest core_clk sink is a top register at SS and TT
+(u_output_if.g_entry[1].entry[14]) and at FF
+(u_loop.g_row[2].u_dequant.product_sum[25]); the latest is u_tile_1's clock
+pin plus that tile's own latest sink. write_timing_model's max arcs for
+core_clk, which the abstract replaces, were 247.1 ps at SS, 197.6 ps at TT
+and 168.7 ps at FF, below the min. The arcs carry no derate, so flat timing's
+figures, derated by 5%, lie above them.
+
 Not run or not met
 ------------------
 
-- The release bars (``--release``) were not applied to this build; release
-  1.0 (tag v1.0) stays route_r7_top, built before the view fix.
 - The paths out of a tile were not compared path by path between the
   re-timed fast view and flat timing on this top; runs/views_r7_top.rst did
   so on route_r7_top.

@@ -369,7 +369,7 @@ router's count. A dash means that the stage was not reached.
      - 0 after 4 passes, 3 min 37 s
      - 3 cells resized for setup, 3 buffers for slew, 11 nets routed again
    * - route_r9_top, sign-off
-     - be27e83 (make signoff from an empty build/, 1 h 26 min 43 s)
+     - be27e83 (make signoff from an empty build/, 1 h 26 min 43 s), 840359b (release)
      - mvu_top
      - sign-off
      - 0 (+40.1)
@@ -377,7 +377,7 @@ router's count. A dash means that the stage was not reached.
      - +6.6
      - --
      - 0 (drc on 208 windows)
-     - SIGNOFF PASS (29), tile SIGNOFF PASS (28), 12 of 12 own checks; flat setup +19.4 ps, hold +6.6 ps, skew 85.6 ps
+     - SIGNOFF PASS (29), release PASS (30); tile SIGNOFF PASS (28), release PASS (29); 12 of 12 own checks; flat setup +19.4 ps, hold +6.6 ps, skew 85.6 ps
 
 Records:
 
@@ -410,4 +410,5 @@ Records:
   out of a tile, the stale low-load points of every clock-to-output table,
   and the top's clock tree path arcs.
 - route_r9_top.rst: one make signoff from an empty build/ (both levels
-  SIGNOFF PASS, every own check passing) on the re-timed tile views.
+  SIGNOFF PASS, every own check passing) on the re-timed tile views, its
+  release run and the top views' clock tree path arcs.

@@ -8,9 +8,9 @@ passes of one 64-bit broadcast vector, with a loop pipeline at the top
 (mvu_top) that dequantizes, applies piecewise-linear sigmoid and tanh,
 updates the LSTM cell and writes h back for the next step.
 
-![Routed engine, top with its four tiles, M2 and M4](runs/route_r7_top_gds.png)
+![Routed engine, top with its four tiles, M2 and M4](runs/route_r9_top_gds.png)
 
-The picture is the GDS of run route_r7_top, the top with its four tiles
+The picture is the GDS of run route_r9_top, the top with its four tiles
 merged (397.8 x 251.6 um, M2 and M4 drawn, flow/common/gds_picture.py):
 four tiles (R0, MX, MY and R180) with their ten weight memories each,
 around the spine that holds the top's logic and four memories. Streams are
@@ -21,32 +21,33 @@ routed tile alone is in runs/route_r5_tile.png.
 ## Targets
 
 Figures from sign-off are marked so; the others are the flow's own reports
-or the project's checks. The tile is run route_r5, rebuilt from an empty
-build/ at commit d4401fd with the same netlist and DEF. The top is
-run route_r7_top, built from an empty build/ by the flow of commit
-d4401fd, with its ECO stage from commit 8e5930b; sign-off, flat timing and
-the own checks read it in the `SIGNOFF_RECORD=1 make signoff` run of
-commit 8e5930b (runs/route_r7_top.rst).
+or the project's checks. Both levels come from one `SIGNOFF_RECORD=1 make
+signoff` run from an empty build/ at commit be27e83 (flow of commit
+3cfeb13): the tile is run route_r5, rebuilt with the same sign-off figures,
+and the top is run route_r9_top, the first top built on the re-timed tile
+views (runs/route_r9_top.rst). The tile's sign-off figures came out as
+route_r5's; rows that name place_r5 or a bench commit were not measured
+again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); top setup +36.5 ps, hold +11.6 ps (sign-off); top with its tiles, flat: setup +12.5 ps, hold +11.5 ps | route_r5, route_r7_top |
-| Hold margin at FF, top and flat | >= +5 ps (closure) | top +11.6 ps; flat +11.5 ps | route_r7_top |
+| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); top setup +40.1 ps, hold +6.6 ps (sign-off); top with its tiles, flat: setup +19.4 ps, hold +6.6 ps | route_r5, route_r9_top |
+| Hold margin at FF, top and flat | >= +5 ps (closure) | top +6.6 ps; flat +6.6 ps, both modes | route_r9_top |
 | LSTM step, 64 units, 64-element input | <= 300 cycles | 237 | bench workload, commit 871ef18 |
 | Recurrent loop | <= 30 cycles | 23 (24 when a step's last unit is fifth in its pass) | bench workload |
-| SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT); top 0 (45,733 RVT, 11,571 LVT), both routed | route_r5, route_r7_top |
+| SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT); top 0 (45,572 RVT, 11,506 LVT), both routed | route_r5, route_r9_top |
 | Tile utilization | 52% | 51.9% placed, 53.2% routed | place_r5, route_r5 |
 | Channels between tiles | <= 10 um | mid channel 8.6 um | place_r5 |
-| Outline | about 3:2; die area at most 100,100 um2 (top), 19,130 um2 (tile) | 1.58 (397.764 x 251.640 um, 100,093 um2); tile 19,127 um2 (sign-off goals pass) | route_r5, route_r7_top |
-| Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation of the routed databases | route_r5, route_r7_top |
-| Insertion delay, skew | <= 595 ps, <= 100 ps | 537.6 ps and 84.0 ps over all 16,016 core_clk sinks, tiles included (flat) | route_r7_top |
-| Clock slew at TT | 60 ps | sign-off's clocks check passes; 48.3 ps at worst in the flow's report | route_r7_top |
-| Slew at SS | 320 ps | sign-off's electrical check passes | route_r7_top |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top 1.92% VDD, 1.84% VSS with the tiles at 60.7 mW each (sign-off) | route_r5, route_r7_top |
-| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 26 min 2 s on 13 threads, 0 violations after 8 passes; passes of 7:49, 9:24, 5:34 and 2:15, the other four under 40 s | route_r7_top |
-| make signoff from an empty build/ | <= 6 h on 15 cores | not met in one run: from an empty build/ to the routed top 2 h 29 min (commit d4401fd); ECO stage, both sign-off runs and the own checks 1 h 13 min (commit 8e5930b) | route_r7_top |
+| Outline | about 3:2; die area at most 100,100 um2 (top), 19,130 um2 (tile) | 1.58 (397.764 x 251.640 um, 100,093 um2); tile 19,127 um2 (sign-off goals pass) | route_r5, route_r9_top |
+| Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation of the routed databases | route_r5, route_r9_top |
+| Insertion delay, skew | <= 595 ps, <= 100 ps | 533.4 ps and 85.6 ps over all 16,016 core_clk sinks, tiles included (flat) | route_r9_top |
+| Clock slew at TT | 60 ps | 48.4 ps at worst (sign-off's clocks check and the flow's report) | route_r9_top |
+| Slew at SS | 320 ps | 278.8 ps at worst, no pin over (sign-off) | route_r9_top |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top 1.92% VDD, 1.84% VSS with the tiles at 60.7 mW each (sign-off) | route_r5, route_r9_top |
+| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 8 min 21 s on 13 threads, 0 violations after 7 passes; passes of 2:39, 2:39, 2:07 and 0:39, the other three under 10 s | route_r9_top |
+| make signoff from an empty build/ | <= 6 h on 15 cores | 1 h 26 min 43 s in one run, SIGNOFF PASS at both levels and 12 of 12 own checks (commit be27e83) | route_r9_top |
 | Tile cells | about 25,000 | 19,025 logic cells routed (20,314 placed with scan) | route_r5, place_r5 |
-| Top's own cells | about 18,000 | 57,304 routed | route_r7_top |
+| Top's own cells | about 18,000 | 57,078 routed | route_r9_top |
 | Total cells, memories | about 118,000, 36 | 130,922 placed, 44 | place_r5 |
 
 TILE_ROWS was set to 5 by the sizing rule: the trial at 4 placed 16,283
@@ -58,46 +59,60 @@ function was cut or added to meet an estimate.
 
 ## Status
 
-Both levels are signed off: `SIGNOFF_RECORD=1 make signoff` at commit
-8e5930b gave SIGNOFF PASS for mvu_tile and mvu_top, and every own check
-passed (12 of 12 steps). Under the release bars (`signoff run --release`, which also compares
-the figures with runs/signoff.csv) mvu_tile passes with 29 checks and
-mvu_top with 30. This is release 1.0: commit 7b2acbf, tagged v1.0, run
-route_r7_top. At that commit the tile passed `--release` again (29
-checks), and `make handoff RUN=route_r7_top` wrote the 62 views of both
-levels with their manifest into build/handoff.
+Both levels are signed off by one run from an empty build/:
+`SIGNOFF_RECORD=1 make signoff` at commit be27e83 built the tile and the
+top, gave SIGNOFF PASS for mvu_tile (28 checks) and mvu_top (29 checks),
+and every own check passed (12 of 12 steps), in 1 h 26 min 43 s on 15
+cores; runs/signoff.csv holds that run's figures. `SIGNOFF_RELEASE=1 make
+signoff` at commit 840359b then passed the release bars (`signoff run
+--release`, which also compares the figures with runs/signoff.csv):
+mvu_tile with 29 checks and mvu_top with 30. This is release 1.1, commit
+840359b, runs route_r5 and route_r9_top (runs/route_r9_top.rst);
+`make handoff RUN=route_r9_top` wrote the 62 views of both levels with
+their manifest into build/handoff. Release 1.0 was commit 7b2acbf (run
+route_r7_top), built before the block views' clock-to-output tables were
+timed again at each output load (runs/views_r7_top.rst).
 
 Closed:
 
 - The tile passes `signoff run signoff/mvu_tile.toml` (SIGNOFF PASS, run
   route_r5 rebuilt from an empty build/), also with `--release`.
 - The top passes `signoff run signoff/mvu_top.toml` (SIGNOFF PASS, 29
-  checks, run route_r7_top after its ECO stage), also with `--release`
+  checks, run route_r9_top after its ECO stage), also with `--release`
   (30 checks): slack, electrical, clocks, ir, drc, lvs, levels and the
   die-area goals included.
-- Flat timing of the top with its four tiles: setup +12.5 ps and hold +11.5 ps at worst over both modes and corners, insertion 537.6 ps and skew 84.0 ps over all 16,016 core_clk sinks.
+- Flat timing of the top with its four tiles: setup +19.4 ps and hold
+  +6.6 ps at worst over both modes and corners, insertion 533.4 ps and skew
+  85.6 ps over all 16,016 core_clk sinks.
 - The scan shift simulation of all 40 chains of the top and the tile's 8,
   the Vt report (no SLVT cell), the floorplan check, the four-state reset
   simulation and each check's self-test pass (build/owncheck).
-- Detailed routing of the top: 26 min 2 s on 13 threads, no pass over
-  9 min 24 s and the last four under 40 s each (route_r6_top took 3 h 42
-  min).
+- Detailed routing of the top: 8 min 21 s on 13 threads, no pass over
+  2 min 39 s (route_r6_top took 3 h 42 min).
+- The whole build from an empty build/ in one run: 1 h 26 min 43 s against
+  the 6-hour target. The machine was replaced between route_r7_top and this
+  run, and each stage ran about three times faster than before; the earlier
+  machine's processor was not recorded (runs/route_r9_top.rst).
+- The top's Liberty views carry clock tree path arcs timed over every sink,
+  the tiles' own insertion included (SS core_clk rising 384.6 to 480.0 ps);
+  write_timing_model's arcs, whose max lay below their min, are replaced
+  (flow/mvu_top/abstract.tcl).
 
 Open:
 
-- The from-empty target is not shown by one run. The run that started from
-  an empty build/ (commit d4401fd) built both levels and the tile's
-  sign-off passed, but its top sign-off was stopped, and the ECO stage
-  changed after it (setup margin, commits 6cf1d0e and 8e5930b). Its stage
-  times and those of the second run add up to about 3 h 45 min
-  (runs/route_r7_top.rst).
-- Flat timing reads input setup about 22 ps worse than sign-off, because
+- Hold at FF is +6.6 ps at the top and flat (route_r7_top: +11.6 ps), on a
+  path inside the loop pipeline (u_loop.last_row_mask[3] to
+  u_loop.g_stage[1].tag[3]). It meets the +5 ps closure margin with 1.6 ps
+  to spare; the flow read +20.0 ps at global route, and where the routed
+  wires took the rest has not been traced.
+- Flat timing reads input setup about 21 ps worse than sign-off, because
   it counts the port budgets from the mean clock arrival over the tiles'
   registers too; the ECO stage keeps 30 ps in the top's own timing to
   cover it (specification, "Port budgets").
-- The top's Liberty views carry clock tree path arcs whose min exceeds
-  their max, as write_timing_model writes them; time the clock from the
-  netlists and SPEF (integration notes).
+- The tile's fast view and flat timing were compared path by path on the
+  paths out of a tile only on route_r7_top (runs/views_r7_top.rst), where
+  two endpoints read 1.2 and 1.5 ps better through the view than flat; the
+  slow and typical views and the shift mode were not compared path by path.
 - sign-off's drc check runs the deck on 208 of the top's 1,040 windows, as
   the command draws them.
 
