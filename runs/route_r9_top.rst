@@ -122,7 +122,12 @@ u_loop.g_stage[1].tag[7], also +6.6 ps). It is 1.6 ps above the project's
 +5 ps closure margin and 5 ps below route_r7_top's. The flow read +16.9 ps
 after the tree's hold repair and +20.0 ps at global route; the loss came
 with the routed wires, and the ECO stage repairs hold only below its 5-ps
-margin. Its cause was not read further in this run.
+margin. In sign-off's FF report the capture clock reaches
+u_loop.g_stage[1].tag[3] through the leaf buffer clkbuf_leaf_45 of
+u_loop.g_row[0].u_dequant.product_clk, whose stage reads 75.1 ps (the
+tree's other stages below the taps, on both clock paths, 15 to 25 ps), on a net
+from clkbuf_2_0__f of that clock, which carries 48.1 fF; the data path
+holds four hold buffers that make up for the late capture.
 
 Flat timing's setup (+19.4 ps) stays below sign-off's (+40.1 ps) by the
 port budget reference of route_r7_top's record. The scan shift simulation
@@ -178,4 +183,4 @@ Not run or not met
   re-timed fast view and flat timing on this top; runs/views_r7_top.rst did
   so on route_r7_top.
 - The loss of hold margin between global route and the routed top was not
-  traced.
+  measured net by net; only the worst path was read, as above.

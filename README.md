@@ -103,8 +103,12 @@ Open:
 - Hold at FF is +6.6 ps at the top and flat (route_r7_top: +11.6 ps), on a
   path inside the loop pipeline (u_loop.last_row_mask[3] to
   u_loop.g_stage[1].tag[3]). It meets the +5 ps closure margin with 1.6 ps
-  to spare; the flow read +20.0 ps at global route, and where the routed
-  wires took the rest has not been traced.
+  to spare. Its capture clock comes through the leaf buffer
+  clkbuf_leaf_45 of u_loop.g_row[0].u_dequant.product_clk, whose stage
+  reads 75.1 ps in sign-off's FF report (the tree's other stages below the
+  taps 15 to 25 ps), on a net from a driver that carries 48.1 fF; four hold buffers on
+  the data path make up for it. The flow read +20.0 ps at global route;
+  how much of the loss after it is on that net was not measured.
 - Flat timing reads input setup about 21 ps worse than sign-off, because
   it counts the port budgets from the mean clock arrival over the tiles'
   registers too; the ECO stage keeps 30 ps in the top's own timing to
