@@ -176,6 +176,13 @@ core_clk, which the abstract replaces, were 247.1 ps at SS, 197.6 ps at TT
 and 168.7 ps at FF, below the min. The arcs carry no derate, so flat timing's
 figures, derated by 5%, lie above them.
 
+CI
+--
+
+.ci/run on a clean clone of commit 83ef7bc, with an empty HOME, ended with
+"15 passed, 0 failed" in 11 min 5 s. The commits after it change documents
+only.
+
 Not run or not met
 ------------------
 
