@@ -1,0 +1,124 @@
+Top area recovery, tenth revision
+=================================
+
+This revision starts from the top's own standard cells as run route_r9_top
+left them after its ECO stage: 57,078 cells and 7,545.72 um2, without the
+tiles, the memories, taps, fill and decaps. The generator reads that
+database and sorts every cell by unit, then sorts the hold buffers by the
+path that they sit on:
+
+    openroad -python -exit flow/common/area_by_unit.py build/mvu_top/results/asap7/mvu_top/eco/6_final.odb
+
+Synthesis flattened the top, so only registers, clock gates and tie cells
+keep a unit's name. The rest of the logic is given to the unit that it
+feeds, as the line under the first table states. The text from here to the
+end of the hold tables is the generator's output, unedited.
+
+Database: build/mvu_top/results/asap7/mvu_top/eco/6_final.odb
+
+==================================  ======  ==========  ======  ======  ==========  ========
+Unit                                 Named  Attributed  Shared   Cells  Area (um2)  Area (%)
+==================================  ======  ==========  ======  ======  ==========  ========
+Loop, reduce                         1,247       4,729      40   5,976      906.51      12.0
+Loop, scale buffer                     676         826      26   1,502      318.50       4.2
+Loop, dequantizers                     476       9,060       0   9,536    1,133.67      15.0
+Loop, gate PWL segment select          192       5,704      87   5,896      591.41       7.8
+Loop, gate PWL product and sum         292       4,844       0   5,136      625.72       8.3
+Loop, cell update                      183       2,546      18   2,729      332.66       4.4
+Loop, tanh(c) PWL                      121       2,252      67   2,373      261.62       3.5
+Loop, h product                         55         943       0     998      123.45       1.6
+Loop, stage tags and step settings     205         277       4     482       93.50       1.2
+Loop, o delay line                      96         107       0     203       40.96       0.5
+Loop, result packing                    73         733       0     806       97.10       1.3
+Output queue                         1,136       1,611      33   2,747      570.95       7.6
+Sequencer                              676       2,340      18   3,016      473.75       6.3
+Register file                        1,203       1,726       1   2,929      611.27       8.1
+Register port                          167         423       0     590       94.22       1.2
+Vector buffer                           76         361       0     437       59.76       0.8
+Input interface                        391       1,308       0   1,699      261.43       3.5
+Reset synchronizers                     15           3       0      18        2.80       0.0
+Logic into tile pins                     0         321       0     321       14.07       0.2
+Port buffers                           350           0       0     350       25.73       0.3
+Clock tree                           1,721           0       0   1,721      300.09       4.0
+Clock balance pads                     129           0       0     129       13.17       0.2
+Hold buffers                         5,132           0       0   5,132      374.12       5.0
+Other repair buffers                 2,352           0       0   2,352      219.27       2.9
+Total                               16,964      40,114     294  57,078    7,545.72     100.0
+==================================  ======  ==========  ======  ======  ==========  ========
+
+Named cells keep the unit of their name. An anonymous cell goes to the unit of the register, clock gate, memory input or output port that its output reaches through the fewest cells, and the 294 cells reached at the same depth from several units go to the unit listed first (Shared). Flow-added buffers and clock cells keep rows of their own.
+
+Not counted: 2,829 TAPCELL (82.49 um2), 32,766 FILLER (684.22 um2), 39,991 DECAP (8,075.77 um2).
+
+=====================  ============  ==========  ============================================================
+Path class             Hold buffers  Area (um2)  Largest driver and load pair
+=====================  ============  ==========  ============================================================
+scan link                     3,761      274.18  Output queue to Output queue (SI) (974)
+to a tile pin                    16        1.17  Sequencer to Sequencer (data and SI) and tile bcast_data (5)
+from a tile pin                   1        0.07  tile psum_data to Loop, reduce (1)
+from or to a top port           577       42.06  port in_data to Input interface (570)
+inside the spine                777       56.64  Input interface to Input interface (123)
+other                             0        0.00  none
+Total                         5,132      374.12
+=====================  ============  ==========  ============================================================
+
+Largest pairs, scan link (3,761 hold buffers, 69 pairs):
+
+==============================  ===================================  ============
+Driver                          Loads                                Hold buffers
+==============================  ===================================  ============
+Output queue                    Output queue (SI)                             974
+Loop, scale buffer              Loop, scale buffer (SI)                       486
+Sequencer                       Sequencer (SI)                                454
+Loop, reduce                    Loop, reduce (SI)                             343
+Loop, dequantizers              Loop, dequantizers (SI)                       311
+Register file                   Register file (SI)                            208
+Input interface                 Input interface (SI)                          177
+Loop, gate PWL product and sum  Loop, gate PWL product and sum (SI)           175
+Loop, cell update               Loop, cell update (SI)                         99
+Register port                   Register port (SI)                             69
+==============================  ===================================  ============
+
+Largest pairs, inside the spine (777 hold buffers, 62 pairs):
+
+==================================  ================================================  ============
+Driver                              Loads                                             Hold buffers
+==================================  ================================================  ============
+Input interface                     Input interface                                            123
+Loop, scale buffer                  Loop, scale buffer (data and SI)                            90
+Loop, stage tags and step settings  Loop, stage tags and step settings                          88
+Loop, o delay line                  Loop, o delay line (data and SI)                            63
+Loop, stage tags and step settings  Loop, stage tags and step settings (data and SI)            60
+Loop, o delay line                  Loop, o delay line                                          48
+Loop, scale buffer                  Loop, scale buffer                                          39
+Vector buffer                       Vector buffer                                               23
+Loop, cell update                   Loop, cell update (SI) and Loop, tanh(c) PWL                18
+Register file                       Register file (data and SI) and Sequencer                   16
+==================================  ================================================  ============
+
+Of the 777 spine hold buffers, 178 are driven by logic, and 129 of those have input ports in that logic's fan-in: in_data, in_valid (120); core_rst_n, scan_mode (4); out_ready (3).
+
+Hold buffers named hold*: 5,132. HB* or DLY* cells under other names: none.
+
+The loop pipeline holds about 4,525 um2, 60% of the top's own area, led by
+the dequantizers (1,133.67 um2), the reduce unit (906.51 um2) and the four
+gate PWL units (1,217.13 um2, of which the segment select with its table
+multiplexers takes 591.41 um2). Cells that the flow added come to
+932.38 um2 (12.4%), with the hold buffers (374.12 um2) as their largest
+part. Of the 5,132 hold buffers, 3,761 sit on scan links and 2,845 of
+those join two registers on the same clock leaf net, where the direct link
+that was timed without a buffer (u_input_if.entry_data[1][106] to
+entry_data[0][106], FF, routed) reads +20.0 ps, exactly the flow's hold
+margin (HOLD_SLACK_MARGIN, 20 ps). With every hold buffer taken out and the
+change in slack estimated from placement, 3,581 of the scan-link buffers
+would still meet hold with 0 to 20 ps to spare, so the margin and not a
+violation placed them, while 571 of the 577 port buffers, nearly all on
+in_data into the input interface, would fail because that port's minimum
+input delay of 0 counts from the mean clock arrival. The tiles account for
+17 hold buffers only, and no HB* or DLY* cell or other buffer was inserted
+for hold under another name: the buffers named otherwise that appeared
+after placement match repair_design's counts (194 at the clock tree, 15 at
+global route and 3 at the ECO stage). The database after the clock tree
+stage (base/4_cts.odb) holds 5,037 hold buffers where the stage's log
+reports "Inserted 4206 hold buffers", and global route added the 95 that
+its log reports (base/5_1_grt.odb, 5,132), which stayed to the end.
