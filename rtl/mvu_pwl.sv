@@ -61,11 +61,12 @@ module mvu_pwl #(
     product_carry <= booth_carry;
   end
 
-  // Final add of bits 31 to 12; y saturates it to Q1.14 in the next stage
-  always_ff @(posedge result_clk) begin
-    value <= 20'((product_sum + product_carry) >> 12);
-  end
+  // Final add of bits 31 to 12, saturated to Q1.14 before the register so that y leaves a register
+  // for the multipliers that take it
+  assign value = 20'((product_sum + product_carry) >> 12);
 
-  assign y = value[19:15] == {5{value[19]}} ? value[15:0] : {value[19], {15{~value[19]}}};
+  always_ff @(posedge result_clk) begin
+    y <= value[19:15] == {5{value[19]}} ? value[15:0] : {value[19], {15{~value[19]}}};
+  end
 
 endmodule
