@@ -1,63 +1,63 @@
 // LSTM cell update
 module mvu_cell (
   input  logic        product_clk,
-  input  logic        part_clk,
+  input  logic        forget_clk,
+  input  logic        input_clk,
   input  logic        result_clk,
-  input  logic [15:0] input_gate,
-  input  logic [15:0] forget_gate,
-  input  logic [15:0] candidate,
+  input  logic        second_pair,
+  input  logic [15:0] first_gate,
+  input  logic [15:0] second_gate,
   input  logic [15:0] previous,
   output logic [17:0] cell_sum,
   output logic [15:0] cell_state
 );
 
-  logic [31:0] forget_booth_sum;
-  logic [31:0] forget_booth_carry;
-  logic [33:0] input_booth_sum;
-  logic [33:0] input_booth_carry;
-  logic [31:0] forget_sum;
-  logic [31:0] forget_carry;
-  logic [33:0] input_sum;
-  logic [33:0] input_carry;
+  logic [15:0] input_held;
+  logic [15:0] multiplicand;
+  logic [15:0] multiplier;
+  logic [33:0] addend;
+  logic [33:0] booth_sum;
+  logic [33:0] booth_carry;
+  logic [33:0] product_sum;
+  logic [33:0] product_carry;
+  logic [33:0] product;
   logic [17:0] forget_part;
   logic [17:0] input_part;
 
-  // f c' + 2^13 and i g + 2^15, each in carry-save form
-  mvu_booth_product #(
-    .MULTIPLICAND_WIDTH(16),
-    .MULTIPLIER_WIDTH  (16),
-    .WIDTH             (32)
-  ) u_forget (
-    .multiplicand(previous),
-    .multiplier  (forget_gate),
-    .addend      (32'h0000_2000),
-    .sum         (forget_booth_sum),
-    .carry       (forget_booth_carry)
-  );
+  // Operand select of the shared multiplier. Pair 0 brings i and f, pair 1 brings g and o in the
+  // next cycle, so f c' + 2^13 is formed with pair 0 and i g + 2^15 with pair 1, i held between.
+  // Every operand comes straight from a register, the select too.
+  assign multiplicand = second_pair ? first_gate : previous;
+  assign multiplier = second_pair ? input_held : second_gate;
+  assign addend = second_pair ? 34'h0_0000_8000 : 34'h0_0000_2000;
 
   mvu_booth_product #(
     .MULTIPLICAND_WIDTH(16),
     .MULTIPLIER_WIDTH  (16),
     .WIDTH             (34)
-  ) u_input (
-    .multiplicand(candidate),
-    .multiplier  (input_gate),
-    .addend      (34'h0_0000_8000),
-    .sum         (input_booth_sum),
-    .carry       (input_booth_carry)
+  ) u_product (
+    .multiplicand(multiplicand),
+    .multiplier  (multiplier),
+    .addend      (addend),
+    .sum         (booth_sum),
+    .carry       (booth_carry)
   );
 
   always_ff @(posedge product_clk) begin
-    forget_sum <= forget_booth_sum;
-    forget_carry <= forget_booth_carry;
-    input_sum <= input_booth_sum;
-    input_carry <= input_booth_carry;
+    product_sum <= booth_sum;
+    product_carry <= booth_carry;
+    input_held <= first_gate;
   end
 
-  // Shift each product on its own; the trees are 18 bits wider than the shift, and the sum fits in 18 bits
-  always_ff @(posedge part_clk) begin
-    forget_part <= 18'((forget_sum + forget_carry) >> 14);
-    input_part <= 18'((input_sum + input_carry) >> 16);
+  // Shared final add; each part register takes its own shift, and the sum fits in 18 bits
+  assign product = product_sum + product_carry;
+
+  always_ff @(posedge forget_clk) begin
+    forget_part <= product[31:14];
+  end
+
+  always_ff @(posedge input_clk) begin
+    input_part <= product[33:16];
   end
 
   // Add the parts; cell_state is the sum saturated to Q3.12

@@ -26,10 +26,11 @@ module mvu_loop
   output logic                      result_last
 );
 
-  // Pipeline stages, numbered by the cycle after the unit register in which they hold a unit:
+  // Pipeline stages, numbered by the cycle after the pair register in which they hold a pair:
   //   1 dequantizer product, 2 dequantizer sum, 3 PWL entry, 4 PWL product, 5 PWL sum (dense
-  //   results leave from here), 6 cell products, 7 cell parts, 8 cell sum, 9 tanh(c) entry,
-  //   10 tanh(c) product, 11 tanh(c) sum, 12 h product, then the result word.
+  //   results leave from here), 6 cell product (both pairs of a unit), 7 cell parts. From 6 on, the
+  //   stage valids and tags follow pair 1 alone, which carries the unit: 8 cell sum, 9 tanh(c)
+  //   entry, 10 tanh(c) product, 11 tanh(c) sum, 12 h product, then the result word.
 
   logic [9:0]         rows_total;
   logic [7:0]         units_total;
@@ -42,26 +43,32 @@ module mvu_loop
   logic [6:0]         last_unit;
   logic [3:0]         last_row_mask;
 
-  logic               unit_next;
-  logic               unit_valid;
-  logic [3:0][31:0]   unit_data;
-  logic [6:0]         unit_number;
-  logic [1:0][63:0]   unit_scales;
-  unit_tag_t          unit_tag;
+  logic               pair_next;
+  logic               pair_valid;
+  logic [1:0][31:0]   pair_data;
+  logic [6:0]         pair_unit;
+  logic               pair_index;
+  logic [63:0]        pair_scales;
+  pair_tag_t          pair_tag;
 
   logic [12:1]        stage_valid;
   logic [12:1]        stage_enable;
   logic [12:1]        stage_clk;
-  unit_tag_t [12:0]   stage_tag;
+  pair_tag_t [12:0]   stage_tag;
 
   logic               identity;
+  logic               first_uses_tanh;
   logic [511:0]       main_table;
-  logic [511:0]       third_table;
-  logic [3:0][31:0]   z_sum;
-  logic [3:0][15:0]   y;
+  logic [511:0]       first_table;
+  logic [1:0][31:0]   z_sum;
+  logic [1:0][15:0]   y;
 
   logic [63:0]        cell_read_data;
   logic [15:0]        previous_cell;
+  logic               cell_product_enable;
+  logic               cell_product_clk;
+  logic               forget_valid;
+  logic               forget_clk;
   logic [17:0]        cell_sum;
   logic [15:0]        cell_state;
   logic [15:0]        cell_tanh;
@@ -71,7 +78,7 @@ module mvu_loop
   logic               dense_result;
   logic               hidden_result;
   logic               result_clk;
-  logic [31:0]        dense_bytes;
+  logic [15:0]        dense_bytes;
 
   // Derive the step's counts when it starts
   assign rows_total = cfg_dense ? cfg_rows : {cfg_rows[7:0], 2'b00};
@@ -97,7 +104,7 @@ module mvu_loop
     end
   end
 
-  // Reduce and hand out one unit a cycle
+  // Reduce and hand out one pair of rows a cycle
   mvu_reduce u_reduce (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
@@ -109,10 +116,11 @@ module mvu_loop
     .tile_psum_valid(tile_psum_valid),
     .tile_psum_data (tile_psum_data),
     .psums_done     (psums_done),
-    .unit_next      (unit_next),
-    .unit_valid     (unit_valid),
-    .unit_data      (unit_data),
-    .unit_number    (unit_number)
+    .pair_next      (pair_next),
+    .pair_valid     (pair_valid),
+    .pair_data      (pair_data),
+    .pair_unit      (pair_unit),
+    .pair_index     (pair_index)
   );
 
   mvu_scale_buffer u_scale_buffer (
@@ -122,40 +130,44 @@ module mvu_loop
     .step_start (step_start),
     .scale_base (cfg_scale_base),
     .words_total(words_total),
-    .consume    (unit_next),
+    .consume    (pair_next),
     .scale_write(scale_write),
     .scale_addr (scale_addr),
     .scale_data (scale_data),
-    .unit_scales(unit_scales)
+    .pair_scales(pair_scales)
   );
 
-  // Place the unit's results in the output words
-  assign unit_tag.dense = step_dense;
-  assign unit_tag.last = unit_number == last_unit;
-  assign unit_tag.complete = (step_dense ? unit_number[0] : unit_number[2:0] == 3'd7) | unit_tag.last;
-  assign unit_tag.word = step_dense ? unit_number[6:1] : {2'b00, unit_number[6:3]};
-  assign unit_tag.lane = step_dense ? {unit_number[0], 2'b00} : unit_number[2:0];
-  assign unit_tag.row_mask = unit_tag.last ? last_row_mask : 4'b1111;
+  // Place the pair's results in the output words. A dense unit fills four bytes of a word, two for
+  // each pair, and an LSTM unit one byte, given by pair 1.
+  assign pair_tag.dense = step_dense;
+  assign pair_tag.pair = pair_index;
+  assign pair_tag.last = pair_unit == last_unit;
+  assign pair_tag.complete = pair_index & ((step_dense ? pair_unit[0] : pair_unit[2:0] == 3'd7) | pair_tag.last);
+  assign pair_tag.word = step_dense ? pair_unit[6:1] : {2'b00, pair_unit[6:3]};
+  assign pair_tag.lane = step_dense ? {pair_unit[0], pair_index, 1'b0} : pair_unit[2:0];
+  assign pair_tag.row_mask = !pair_tag.last ? 2'b11 : pair_index ? last_row_mask[3:2] : last_row_mask[1:0];
 
   // Stage valids, and clock gates held open in reset
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
+      forget_valid <= 1'b0;
     end else begin
-      stage_valid[1] <= unit_valid;
+      stage_valid[1] <= pair_valid;
       stage_valid[5:2] <= stage_valid[4:1];
-      stage_valid[6] <= stage_valid[5] & ~stage_tag[5].dense;
+      stage_valid[6] <= stage_valid[5] & ~stage_tag[5].dense & stage_tag[5].pair;
       stage_valid[12:7] <= stage_valid[11:6];
+      forget_valid <= stage_valid[5] & ~stage_tag[5].dense & ~stage_tag[5].pair;
     end
   end
 
-  assign stage_enable[1] = unit_valid;
+  assign stage_enable[1] = pair_valid;
   assign stage_enable[5:2] = stage_valid[4:1];
-  assign stage_enable[6] = stage_valid[5] & ~stage_tag[5].dense;
+  assign stage_enable[6] = stage_valid[5] & ~stage_tag[5].dense & stage_tag[5].pair;
   assign stage_enable[12:7] = stage_valid[11:6];
 
   for (genvar stage = 1; stage <= 12; stage++) begin : g_stage
-    unit_tag_t tag;
+    pair_tag_t tag;
 
     mvu_clock_gate u_gate (
       .clk        (core_clk),
@@ -171,43 +183,49 @@ module mvu_loop
     assign stage_tag[stage] = tag;
   end
 
-  assign stage_tag[0] = unit_tag;
+  assign stage_tag[0] = pair_tag;
 
-  // Dequantize and activate the four rows of the unit
+  // Pick the tables. Slot 0 takes i with pair 0 and g with pair 1, so its table changes with the
+  // pair. The select of its table multiplexer is a register of its own, loaded with the pair's
+  // dequantizer sum, so that the 512-bit select starts at a flip-flop.
   assign identity = step_dense & step_function[1];
   assign main_table = step_dense && step_function == 2'd1 ? tanh_table : sigmoid_table;
-  assign third_table = !step_dense || step_function == 2'd1 ? tanh_table : sigmoid_table;
+  assign first_table = first_uses_tanh ? tanh_table : sigmoid_table;
 
-  for (genvar row = 0; row < 4; row++) begin : g_row
+  always_ff @(posedge stage_clk[2]) begin
+    first_uses_tanh <= stage_tag[1].dense ? step_function == 2'd1 : stage_tag[1].pair;
+  end
+
+  // Dequantize and activate the two rows of the pair; slot s of pair h works row 2h + s
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic [511:0] segments;
 
-    // Row 2 is the g gate
-    assign segments = row == 2 ? third_table : main_table;
+    assign segments = slot == 0 ? first_table : main_table;
 
     mvu_dequant u_dequant (
       .product_clk(stage_clk[1]),
       .result_clk (stage_clk[2]),
-      .accumulator(unit_data[row]),
-      .scale      (unit_scales[row/2][32*(row%2) +: 16]),
-      .bias       (unit_scales[row/2][32*(row%2)+16 +: 16]),
-      .z_sum      (z_sum[row])
+      .accumulator(pair_data[slot]),
+      .scale      (pair_scales[32*slot +: 16]),
+      .bias       (pair_scales[32*slot+16 +: 16]),
+      .z_sum      (z_sum[slot])
     );
 
     mvu_pwl u_pwl (
       .select_clk (stage_clk[3]),
       .product_clk(stage_clk[4]),
       .result_clk (stage_clk[5]),
-      .x_sum      (z_sum[row]),
+      .x_sum      (z_sum[slot]),
       .segments   (segments),
       .identity   (identity),
-      .y          (y[row])
+      .y          (y[slot])
     );
   end
 
-  // Read c(t-1) two cycles ahead of the cell update; a start step uses zero
+  // Read c(t-1) with pair 0, two cycles ahead of its product; a start step uses zero
   mvu_rf_64x64 u_cell_memory (
     .clk          (core_clk),
-    .read_enable  (stage_valid[3] & ~stage_tag[3].dense & ~step_start_flag),
+    .read_enable  (stage_valid[3] & ~stage_tag[3].dense & ~stage_tag[3].pair & ~step_start_flag),
     .read_address ({1'b0, stage_tag[3].word[3:0], stage_tag[3].lane[2]}),
     .read_data    (cell_read_data),
     .write_enable (stage_valid[8]),
@@ -220,19 +238,38 @@ module mvu_loop
     previous_cell <= step_start_flag ? 16'd0 : cell_read_data[16*stage_tag[4].lane[1:0] +: 16];
   end
 
-  // Cell update, tanh(c) and h; o waits beside them
+  // Cell update on one multiplier shared by the two pairs of a unit. Its operand select is inside
+  // mvu_cell, driven by the stage 5 tag's pair bit; every operand there leaves a register.
+  assign cell_product_enable = stage_valid[5] & ~stage_tag[5].dense;
+
+  mvu_clock_gate u_cell_product_gate (
+    .clk        (core_clk),
+    .enable     (cell_product_enable | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (cell_product_clk)
+  );
+
+  mvu_clock_gate u_forget_gate (
+    .clk        (core_clk),
+    .enable     (forget_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (forget_clk)
+  );
+
   mvu_cell u_cell (
-    .product_clk(stage_clk[6]),
-    .part_clk   (stage_clk[7]),
+    .product_clk(cell_product_clk),
+    .forget_clk (forget_clk),
+    .input_clk  (stage_clk[7]),
     .result_clk (stage_clk[8]),
-    .input_gate (y[0]),
-    .forget_gate(y[1]),
-    .candidate  (y[2]),
+    .second_pair(stage_tag[5].pair),
+    .first_gate (y[0]),
+    .second_gate(y[1]),
     .previous   (previous_cell),
     .cell_sum   (cell_sum),
     .cell_state (cell_state)
   );
 
+  // tanh(c) and h; o waits beside them
   mvu_pwl #(
     .SUM_WIDTH(18)
   ) u_cell_tanh (
@@ -245,7 +282,7 @@ module mvu_loop
     .y          (cell_tanh)
   );
 
-  assign output_gate[5] = y[3];
+  assign output_gate[5] = y[1];
 
   for (genvar stage = 6; stage <= 11; stage++) begin : g_output_gate
     logic [15:0] delayed;
@@ -265,14 +302,14 @@ module mvu_loop
   );
 
   // Round dense rows to INT8
-  for (genvar row = 0; row < 4; row++) begin : g_dense
+  for (genvar slot = 0; slot < 2; slot++) begin : g_dense
     logic [16:0] shifted;
     logic [7:0]  rounded;
 
-    assign shifted = identity ? 17'(($signed({y[row][15], y[row]}) + 17'sd128) >>> 8)
-                              : 17'(($signed({y[row][15], y[row]}) + 17'sd64) >>> 7);
+    assign shifted = identity ? 17'(($signed({y[slot][15], y[slot]}) + 17'sd128) >>> 8)
+                              : 17'(($signed({y[slot][15], y[slot]}) + 17'sd64) >>> 7);
     assign rounded = shifted[16:7] == {10{shifted[16]}} ? shifted[7:0] : {shifted[16], {7{~shifted[16]}}};
-    assign dense_bytes[8*row +: 8] = stage_tag[5].row_mask[row] ? rounded : 8'd0;
+    assign dense_bytes[8*slot +: 8] = stage_tag[5].row_mask[slot] ? rounded : 8'd0;
   end
 
   // Pack results into the output word; the first result of a word clears the rest
@@ -292,7 +329,13 @@ module mvu_loop
       result_index <= 7'd0;
       result_last <= 1'b0;
     end else if (dense_result) begin
-      result_data <= stage_tag[5].lane[2] ? {dense_bytes, result_data[31:0]} : {32'd0, dense_bytes};
+      for (int part = 0; part < 4; part++) begin
+        if (2'(part) == stage_tag[5].lane[2:1]) begin
+          result_data[16*part +: 16] <= dense_bytes;
+        end else if (stage_tag[5].lane == 3'd0) begin
+          result_data[16*part +: 16] <= 16'd0;
+        end
+      end
       result_index <= {1'b0, stage_tag[5].word};
       result_last <= stage_tag[5].last;
     end else begin
@@ -315,5 +358,13 @@ module mvu_loop
       result_valid <= (dense_result & stage_tag[5].complete) | (hidden_result & stage_tag[12].complete);
     end
   end
+
+  // The shared cell multiplier takes one pair a cycle, and pair 1 of a unit right after its pair 0,
+  // because i is held for one cycle only and the forget part must stay until the cell sum
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(forget_valid && stage_valid[6]))
+    else $error("the cell multiplier took two pairs in one cycle");
+
+  assert property (@(posedge core_clk) disable iff (!rst_n) stage_valid[6] |-> $past(forget_valid))
+    else $error("pair 1 of unit %0d reached the cell multiplier without its pair 0", stage_tag[6].word);
 
 endmodule

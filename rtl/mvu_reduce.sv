@@ -12,24 +12,27 @@ module mvu_reduce
   input  logic [3:0]                tile_psum_valid,
   input  logic [4*32*TILE_ROWS-1:0] tile_psum_data,
   output logic                      psums_done,
-  output logic                      unit_next,
-  output logic                      unit_valid,
-  output logic [3:0][31:0]          unit_data,
-  output logic [6:0]                unit_number
+  output logic                      pair_next,
+  output logic                      pair_valid,
+  output logic [1:0][31:0]          pair_data,
+  output logic [6:0]                pair_unit,
+  output logic                      pair_index
 );
 
   localparam int ROW_PASS_ROWS = 4 * TILE_ROWS;
   localparam int COLUMN_UNITS = (TILE_ROWS + 6) / 4;
   localparam int WINDOW_ROWS = 4 * COLUMN_UNITS;
-  localparam int COLUMN_INDEX_WIDTH = $clog2(COLUMN_UNITS);
+  localparam int COLUMN_PAIR_WIDTH = $clog2(2 * COLUMN_UNITS);
   localparam int INDEX_WIDTH = $clog2(TILE_ROWS > COLUMN_UNITS ? TILE_ROWS : COLUMN_UNITS);
-  localparam logic [INDEX_WIDTH-1:0] ROW_LAST_INDEX = INDEX_WIDTH'(TILE_ROWS - 1);
-  localparam logic [INDEX_WIDTH-1:0] COLUMN_LAST_INDEX = INDEX_WIDTH'(COLUMN_UNITS - 1);
+  localparam int PAIR_WIDTH = INDEX_WIDTH + 1;
+  localparam logic [PAIR_WIDTH-1:0] ROW_LAST_PAIR = PAIR_WIDTH'(2 * TILE_ROWS - 1);
+  localparam logic [PAIR_WIDTH-1:0] COLUMN_LAST_PAIR = PAIR_WIDTH'(2 * COLUMN_UNITS - 1);
+  localparam logic [PAIR_WIDTH-1:0] COLUMN_KEEP_PAIR = PAIR_WIDTH'(2 * COLUMN_UNITS - 2);
 
   logic [3:0]                       capture_valid;
   logic [3:0]                       capture_clk;
   logic [3:0][TILE_ROWS-1:0][31:0]  capture_data;
-  logic [TILE_ROWS-1:0][127:0]      pass_units;
+  logic [2*TILE_ROWS-1:0][63:0]     pass_pairs;
   logic                             arrived;
   logic [1:0]                       arriving_tile;
   logic [1:0]                       arrival_count;
@@ -51,10 +54,12 @@ module mvu_reduce
   logic                             column_ready_final;
   logic [1:0]                       leftover_count;
   logic [1:0]                       leftover_next_count;
-  logic                             leftover_clk;
   logic [2:0][31:0]                 leftover;
   logic [WINDOW_ROWS-1:0][31:0]     window;
-  logic [COLUMN_UNITS-1:0][127:0]   window_units;
+  logic [2*COLUMN_UNITS-1:0][63:0]  window_pairs;
+  logic                             keep_clk;
+  logic                             keep_now;
+  logic [63:0]                      column_last_pair;
   logic [INDEX_WIDTH:0]             column_units_now;
   logic [INDEX_WIDTH:0]             column_units;
 
@@ -62,11 +67,13 @@ module mvu_reduce
   logic                             burst_start;
   logic                             burst_active;
   logic                             handout_busy;
-  logic [INDEX_WIDTH-1:0]           handout_index;
-  logic [INDEX_WIDTH-1:0]           current_index;
-  logic [INDEX_WIDTH-1:0]           last_index;
+  logic [PAIR_WIDTH-1:0]            handout_pair;
+  logic [PAIR_WIDTH-1:0]            current_pair;
+  logic [INDEX_WIDTH-1:0]           current_unit;
+  logic                             current_index;
+  logic [PAIR_WIDTH-1:0]            last_pair;
   logic                             unit_in_pass;
-  logic                             unit_clk;
+  logic                             pair_clk;
 
   // Capture each tile's sums in registers of their own
   for (genvar tile = 0; tile < 4; tile++) begin : g_capture
@@ -86,8 +93,8 @@ module mvu_reduce
     assign capture_data[tile] = sums;
   end
 
-  // Row R t + r of a row-split pass sits in tile t, row r, so unit k is rows 4k to 4k+3
-  assign pass_units = capture_data;
+  // Row R t + r of a row-split pass sits in tile t, row r, so pair p is rows 2p and 2p+1
+  assign pass_pairs = capture_data;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -186,19 +193,22 @@ module mvu_reduce
     assign window[row] = choice[leftover_count];
   end
 
-  assign window_units = window;
+  assign window_pairs = window;
 
   // Hand out a column-split pass's complete units, and on the last pass the one it ends in too
   assign column_units_now = (INDEX_WIDTH+1)'((4'(leftover_count) + 4'(TILE_ROWS) + (column_ready_final ? 4'd3 : 4'd0)) >> 2);
 
-  // Keep the last rows of the pass that do not fill a unit
+  // Keep the rows left over and the burst's last pair while its third pair leaves. The next pass's
+  // first partial sum can replace column_sum right after that edge (C = 12 gives the shortest gap),
+  // and a burst of two units leaves no rows over, so the two never need column_sum at once.
   assign leftover_next_count = 2'(leftover_count + 2'(TILE_ROWS));
+  assign keep_now = col_split & burst_active & (current_pair == COLUMN_KEEP_PAIR);
 
-  mvu_clock_gate u_leftover_gate (
+  mvu_clock_gate u_keep_gate (
     .clk        (core_clk),
-    .enable     ((col_split & burst_active & (current_index == COLUMN_LAST_INDEX)) | ~rst_n),
+    .enable     (keep_now | ~rst_n),
     .test_enable(scan_en),
-    .gated_clk  (leftover_clk)
+    .gated_clk  (keep_clk)
   );
 
   for (genvar row = 0; row < 3; row++) begin : g_leftover
@@ -212,72 +222,110 @@ module mvu_reduce
       end
     end
 
-    always_ff @(posedge leftover_clk) begin
+    always_ff @(posedge keep_clk) begin
       leftover[row] <= choice[leftover_next_count];
     end
+  end
+
+  always_ff @(posedge keep_clk) begin
+    column_last_pair <= window_pairs[2*COLUMN_UNITS-1];
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n || step_start) begin
       leftover_count <= 2'd0;
-    end else if (col_split & burst_active & (current_index == COLUMN_LAST_INDEX)) begin
+    end else if (keep_now) begin
       leftover_count <= leftover_next_count;
     end
   end
 
-  // Hand out one unit a cycle. A row-split burst starts as the sums arrive, a column-split one once they are added.
+  // Hand out one pair of rows a cycle, rows 0 and 1 of a unit and then rows 2 and 3. A row-split
+  // burst starts as the sums arrive, a column-split one once they are added.
   assign row_start = arrived & ~col_split;
   assign burst_start = row_start | column_ready;
   assign burst_active = burst_start | handout_busy;
-  assign current_index = burst_start ? '0 : handout_index;
-  assign last_index = col_split ? COLUMN_LAST_INDEX : ROW_LAST_INDEX;
-  assign unit_in_pass = ~col_split | ((INDEX_WIDTH+1)'(current_index) < (burst_start ? column_units_now : column_units));
-  assign unit_next = burst_active & unit_in_pass & (units_left != 8'd0);
+  assign current_pair = burst_start ? '0 : handout_pair;
+  assign current_unit = current_pair[PAIR_WIDTH-1:1];
+  assign current_index = current_pair[0];
+  assign last_pair = col_split ? COLUMN_LAST_PAIR : ROW_LAST_PAIR;
+  assign unit_in_pass = ~col_split | ((INDEX_WIDTH+1)'(current_unit) < (burst_start ? column_units_now : column_units));
+  assign pair_next = burst_active & unit_in_pass & (units_left != 8'd0);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       handout_busy <= 1'b0;
-      handout_index <= '0;
+      handout_pair <= '0;
       column_units <= '0;
     end else if (burst_start) begin
-      handout_busy <= last_index != '0;
-      handout_index <= INDEX_WIDTH'(1);
+      handout_busy <= 1'b1;
+      handout_pair <= PAIR_WIDTH'(1);
       column_units <= column_units_now;
     end else if (handout_busy) begin
-      handout_busy <= handout_index != last_index;
-      handout_index <= handout_index + INDEX_WIDTH'(1);
+      handout_busy <= handout_pair != last_pair;
+      handout_pair <= handout_pair + PAIR_WIDTH'(1);
     end
   end
 
-  mvu_clock_gate u_unit_gate (
+  mvu_clock_gate u_pair_gate (
     .clk        (core_clk),
-    .enable     (unit_next | ~rst_n),
+    .enable     (pair_next | ~rst_n),
     .test_enable(scan_en),
-    .gated_clk  (unit_clk)
+    .gated_clk  (pair_clk)
   );
 
-  always_ff @(posedge unit_clk) begin
-    unit_data <= col_split ? window_units[current_index[COLUMN_INDEX_WIDTH-1:0]] : pass_units[current_index];
+  // The window's last pair is taken from its copy
+  always_ff @(posedge pair_clk) begin
+    if (!col_split) begin
+      pair_data <= pass_pairs[current_pair];
+    end else if (current_pair == COLUMN_LAST_PAIR) begin
+      pair_data <= column_last_pair;
+    end else begin
+      pair_data <= window_pairs[current_pair[COLUMN_PAIR_WIDTH-1:0]];
+    end
   end
 
-  // Units past the layer are never handed out
+  // Units past the layer are never handed out; both pairs of a unit leave in consecutive cycles
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      unit_valid <= 1'b0;
-      unit_number <= 7'd0;
+      pair_valid <= 1'b0;
+      pair_unit <= 7'd0;
+      pair_index <= 1'b0;
       units_handed <= 7'd0;
       units_left <= 8'd0;
     end else begin
-      unit_valid <= unit_next;
+      pair_valid <= pair_next;
       if (step_start) begin
         units_handed <= 7'd0;
         units_left <= step_units;
-      end else if (unit_next) begin
-        unit_number <= units_handed;
-        units_handed <= units_handed + 7'd1;
-        units_left <= units_left - 8'd1;
+      end else if (pair_next) begin
+        pair_unit <= units_handed;
+        pair_index <= current_index;
+        if (current_index) begin
+          units_handed <= units_handed + 7'd1;
+          units_left <= units_left - 8'd1;
+        end
       end
     end
   end
+
+  // A row-split pass's sums replace the capture registers no earlier than the edge that takes the
+  // last pair of the pass before. Passes begin at least 2R cycles apart, and a burst takes 2R pairs.
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+                   (|tile_psum_valid && !col_split && burst_active) |-> current_pair == ROW_LAST_PAIR)
+    else $error("capture registers replaced before pair %0d of their pass was handed out", current_pair);
+
+  // The next pass's first partial sum replaces column_sum no earlier than the burst's third pair
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+                   (column_valid && column_first && burst_active) |-> current_pair >= COLUMN_KEEP_PAIR)
+    else $error("column sums replaced before pair %0d of their pass was handed out", current_pair);
+
+  // A step starts only once the last burst of the step before has walked its pairs. Its last
+  // result leaves the loop 2R - 2 cycles after its last pair at the earliest.
+  assert property (@(posedge core_clk) disable iff (!rst_n) (step_start && burst_active) |-> current_pair == last_pair)
+    else $error("step started while pair %0d of the last burst was still to come", current_pair);
+
+  // Column-split tiles return their sums one at a time
+  assert property (@(posedge core_clk) disable iff (!rst_n) col_split |-> $onehot0(tile_psum_valid))
+    else $error("two column-split partial sums arrived in one cycle");
 
 endmodule
