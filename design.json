@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=sequences +seed=9",
       "+test=loads_errors",
-      "+test=streams +seed=11"
+      "+test=streams +seed=11",
+      "+test=column_gap"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps"

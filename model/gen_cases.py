@@ -1221,6 +1221,36 @@ def case_streams(case):
     case.status()
 
 
+def case_column_gap(case):
+    # Column-split passes of C = 12, where the next pass's first partial sum follows the last one
+    # of the pass before by only 3 cycles. Each layer has passes that complete two units.
+    layouts = [
+        # dense, x elements, rows, function, steps
+        (True, 96, 20, FUNCTION_SIGMOID, 2),
+        (True, 96, 15, FUNCTION_TANH, 2),
+        (True, 96, 13, FUNCTION_IDENTITY, 2),
+        (False, 72, 17, 0, 3),
+        (False, 80, 10, 0, 3),
+    ]
+    weight_base = 7
+    scale_base = 250
+    case.write(REG_CTRL, 1, "run")
+    for number, (dense, x_elements, rows, function, steps) in enumerate(layouts):
+        spec = LayerSpec(case, dense, x_elements, rows, function, True, weight_base, scale_base)
+        weight_base += spec.words_per_row + 5
+        scale_base = (scale_base + spec.scale_words + 3) % 256
+        case.load(spec, most_words=16)
+        case.program(spec, "layer %d" % number)
+        if dense:
+            vectors = [spec.vector() for _ in range(steps)]
+        else:
+            vectors = [spec.vector(start=True)] + [spec.vector() for _ in range(steps - 1)]
+        case.submit_all(vectors)
+        case.wait_outputs()
+        case.status(label="layer done")
+    case.read(REG_STEP_COUNT)
+
+
 CASES = {
     "workload": (case_workload, 101),
     "dense": (case_dense, 102),
@@ -1233,6 +1263,7 @@ CASES = {
     "sequences": (case_sequences, 109),
     "loads_errors": (case_loads_errors, 110),
     "streams": (case_streams, 111),
+    "column_gap": (case_column_gap, 112),
 }
 
 
