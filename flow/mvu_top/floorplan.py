@@ -28,9 +28,12 @@ CLOCK_PIN_OFFSET = 3.0
 # The spine widens past SPINE_WIDTH until the top's cells, grown by
 # PLACED_GROWTH for scan flops, repair, the clock tree and hold buffers, fill
 # TARGET_DENSITY of its area outside the memories. The mid channels hold only
-# the clock trunk and the register port's wires, with their buffers.
+# the clock trunk and the register port's wires, with their buffers. Run
+# route_r9_top routed its cells at half the spine's free area with room to
+# spare (21% of the global routing resources, no violation after seven
+# detailed routing passes), so the spine is now sized for 55%.
 PLACED_GROWTH = 1.2
-TARGET_DENSITY = 0.5
+TARGET_DENSITY = 0.55
 
 
 def fail(message):
