@@ -359,8 +359,10 @@ that your capture path from the pin gets 555 ps less your setup time and
 skew. Every output comes from a register, gated only by the reset
 synchronizer, and apart from the reset pins, which force the outputs low at
 once, no path runs from an input pin to an output pin. The constraints hold
-scan_en and scan_mode constant in each mode (0 in func, 1 in shift), so no
-path from them is timed. Treat them as static.
+scan_mode constant in each mode (0 in func, 1 in shift), and scan_en at 0 in
+func. In shift, scan_en is timed from the pin against both clocks with the
+4.0 ns budget of the shift inputs. Treat both as static while the chains
+shift.
 
 .. list-table:: Worst port slack in func mode
    :header-rows: 1

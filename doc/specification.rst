@@ -628,8 +628,10 @@ reg_clk     10 ns                                  300 ps       8 ps
 
 The two clocks are asynchronous to each other. The engine has two modes. In
 func, scan_en and scan_mode are 0. In shift, both are 1 and both clocks run
-at 100 MHz. Setup is signed off at SS (0.63 V, 100 C) with 5% on-chip
-variation, and hold at SS and FF.
+at 100 MHz. The shift constraints hold only scan_mode, and time scan_en from
+its pin to every scan flip-flop, clock gate and tile pin that it reaches.
+Setup is signed off at SS (0.63 V, 100 C) with 5% on-chip variation, and
+hold at SS and FF.
 
 Clock tree
 ~~~~~~~~~~
@@ -693,22 +695,26 @@ Port budgets count from the mean clock arrival at the port registers, not
 from the clock pin. Every input goes straight to a register, and every output
 comes straight from one.
 
-==========================================  ========  ======  =======  ============================
+==========================================  ========  ======  =======  =================================
 Ports                                       Clock     Input   Output   Left inside the engine
-==========================================  ========  ======  =======  ============================
+==========================================  ========  ======  =======  =================================
 in_valid, in_data, in_last, out_ready       core_clk  500 ps           576 ps, pin to register
 in_ready, out_valid, out_data, out_last     core_clk          555 ps   521 ps, register to pin
 reg_req, reg_write, reg_addr, reg_wdata     reg_clk   4.0 ns           5.7 ns
 reg_ack, reg_rdata                          reg_clk           4.0 ns   5.7 ns
-scan_in[38:0], scan_en, scan_mode (shift)   core_clk  4.0 ns           5.965 ns
+scan_in[38:0] (shift)                       core_clk  4.0 ns           5.965 ns
+scan_en (shift)                             both      4.0 ns           5.965 ns, 5.7 ns (reg_clk)
 scan_out[38:0] (shift)                      core_clk          4.0 ns   5.965 ns
 scan_in[39] (shift)                         reg_clk   4.0 ns           5.7 ns
 scan_out[39] (shift)                        reg_clk           4.0 ns   5.7 ns
-==========================================  ========  ======  =======  ============================
+==========================================  ========  ======  =======  =================================
 
 The last column is the period less the budget and the setup uncertainty (for
 example 1,111 - 500 - 35 = 576 ps). scan_in[39] and scan_out[39] serve the
-top's chain 7, which holds the reg_clk flip-flops. Every input is driven by a
+top's chain 7, which holds the reg_clk flip-flops. scan_en reaches the
+flip-flops and clock gates of both clocks and the four tile pins. The tile
+takes it 6.0 ns after its mean clock arrival (its shift budget), so the top
+has 2.0 ns from its pin to the tile pins. Every input is driven by a
 BUFx4_ASAP7_75t_R and every output loads 5 fF. core_rst_n and reg_rst_n are
 asynchronous and go only to their reset synchronizers.
 

@@ -46,19 +46,6 @@ read_sdc $::env(FLAT_SDC)
 puts "flat: constraints read"
 set_propagated_clock [all_clocks]
 
-# Hold scan_en at the scan flops instead of at the port in shift mode. OpenSTA
-# passes no rising edge through an ICG whose SE is held at 1, which would leave
-# every register behind a clock gate untimed.
-if {$mode eq "shift"} {
-  set scan_enables {}
-  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
-    lappend scan_enables [get_pins -of_objects $flop -filter "lib_pin_name == SE"]
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  puts "flat: scan_en held at 1 on [llength $scan_enables] scan flops and left free at the clock gates"
-}
-
 # Read the parasitics again, because a load set after them is timed wrongly
 # until then. The tiles' files follow the top's again, since the top's
 # replaces the whole of each net that crosses into a tile.
@@ -97,16 +84,12 @@ if {$parasitics} {
   puts "flat: [dict size $drivers] drivers without full parasitics, $unannotated of them with loads"
 }
 
-# Count unconstrained endpoints. In shift mode the clock gates' SE pins are
-# left out, since they are free only because of the workaround above, and so
-# are the scan flops' D pins: with SE held at 1 a scan flop captures SI, so
-# nothing on D is captured while the chains shift. (A D pin fed only from a
-# reset pin, such as a reset pipeline flop's, then has an arrival but no check.)
+# Count unconstrained endpoints. In shift mode the scan flops' D pins are
+# left out: with scan_en at 1 a scan flop captures SI, so nothing on D is
+# captured while the chains shift. (A D pin fed only from a reset pin, such
+# as a reset pipeline flop's, has an arrival but no check there.)
 set free_pins {}
 if {$mode eq "shift"} {
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-    dict set free_pins [get_full_name $gate]/SE 1
-  }
   foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
     dict set free_pins [get_full_name $flop]/D 1
   }

@@ -17,8 +17,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Mode
-# Hold scan_en high because the chains shift in this mode.
-set_case_analysis 1 [get_ports scan_en]
 # Hold scan_mode high because the chains shift in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 

@@ -31,8 +31,6 @@ set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
 # Mode
-# Hold scan_en high because the chains shift in this mode.
-set_case_analysis 1 [get_ports scan_en]
 # Hold scan_mode high because the chains shift in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -64,6 +62,13 @@ set_input_delay {*}$reg_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_outside -max 4000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
+# Scan enable, against both clocks, since it reaches flops and clock gates
+# of each
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$reg_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+
 # Resets
 # Bound core_rst_n to the 6 ns that a 4 ns port budget leaves: it is
 # asynchronous, and with scan_mode at 1 it drives the core's reset logic
@@ -89,3 +94,14 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Drop hold from core_clk to reg_clk because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# Scan enable bounds
+# Bound scan_en to the shift period, in place of the two bounds above. Each
+# clock times it from its own input delay, and the 1111 ps bounds would take
+# the copy that the other clock launches for a register crossing.
+set_max_delay 10000 -from [get_ports scan_en]
+# Bound scan_en at the tile pins to the tile's shift budget, 6 ns after the
+# mean clock arrival. The tile's views carry no check on the pin, because
+# they are written in functional mode. The flow loads two corners and reads
+# the slow one's mean; a session of one corner reads its own.
+set_max_delay [expr {6000 + [mean_clock_arrival core_clk slow]}] -from [get_ports scan_en] -to [get_pins u_tile_*/scan_en]
