@@ -81,6 +81,15 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/mvu_tile_typica
 # Hold margin: 15 ps at global route left -0.9 ps after detailed routing
 # (run route_r5_top); sign-off wants +5 ps at the top and in flat timing.
 export HOLD_SLACK_MARGIN = 20
+# Scan links keep 15 ps (repair.tcl): the shift mode's hold target is
+# +10 ps, and a link between two flip-flops on one leaf reads about +20 ps
+# unbuffered.
+export SCAN_HOLD_SLACK_MARGIN = 15
+# Setup margin of repair at the clock tree and global route. The loop's
+# shared arithmetic left +2 ps after the tree and 0 ps at global route at
+# no margin (run area_r10_top), where sign-off wants +30 ps at the top and
+# the routed wires gave back about 12 ps in run route_r9_top.
+export SETUP_SLACK_MARGIN = 25
 # Slew and capacitance margins for design repair: the routed top broke the
 # 320-ps limit on two flop outputs that repair on estimated wires had passed.
 export SLEW_MARGIN = 20

@@ -361,11 +361,12 @@ clock_tree::update
 
 # Repair slew and capacitance, which the tree and a freed scan_en can break,
 # with scan_mode free as at placement (pre_resize.tcl), then setup and hold
-# at both corners with scan_mode at 0 again, and legalize
+# at both corners with scan_mode at 0 again (repair.tcl), and legalize
 unset_case_analysis [get_ports scan_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing_helper
+source $::env(TOP_FLOW_DIR)/repair.tcl
+repair_timing_by_class
 detailed_placement
 check_placement -verbose
 clock_tree::update

@@ -15,3 +15,13 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Repair timing by path class after global routing too. The stock stage
+# calls repair_timing_helper once, so that name is given the two passes.
+source $::env(TOP_FLOW_DIR)/repair.tcl
+if { [llength [info commands ::stock_repair_timing_helper]] == 0 } {
+  rename ::repair_timing_helper ::stock_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    repair_timing_by_class
+  }
+}

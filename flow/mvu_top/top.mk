@@ -85,7 +85,7 @@ top-early-placed: top-place
 # Clock tree, routing and GDS. Each stage starts from the saved database of
 # the stage before it.
 TOP_TILE_ALL_VIEWS := $(addprefix $(BUILD)/mvu_tile/abstract/,mvu_tile.lef mvu_tile_slow.lib mvu_tile_fast.lib)
-TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,flow.sdc clock_tree.tcl post_cts.tcl clock_report.tcl clock_leaves.tcl scan_order.tcl) $(PROJECT_ROOT)/flow/common/scan.tcl
+TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,flow.sdc clock_tree.tcl post_cts.tcl clock_report.tcl clock_leaves.tcl scan_order.tcl repair.tcl) $(PROJECT_ROOT)/flow/common/scan.tcl
 
 top-cts: top-place
 	@$(STAMP) --name top-cts --stamp $(TOP)/cts.stamp --after $(TOP)/place.stamp \
@@ -103,7 +103,7 @@ TOP_ROUTE_THREADS := 13
 
 top-grt: top-cts
 	@$(STAMP) --name top-grt --stamp $(TOP)/grt.stamp --after $(TOP)/cts.stamp \
-	  --files $(TOP_SETTINGS) $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/post_global_route.tcl \
+	  --files $(TOP_SETTINGS) $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/post_global_route.tcl $(TOP_FLOW)/repair.tcl \
 	    $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/clock_slew.tcl --setting TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb \
 	  -- $(MAKE) --no-print-directory do-top-grt
