@@ -181,6 +181,66 @@ foreach iterm $gate_pins {
   [$iterm getInst] swapMaster $gate_master
 }
 
+# Give each group of a clock gate's registers a gate of its own where they
+# lie more than CLOCK_GATE_SPAN_UM apart, and place every gate at the centre
+# of its registers. In run area_r10_top the dequantizers' gate drove
+# registers 126 um apart, north and south of the loop, and the tree builder
+# hung the southern two on a northern branch: that leaf read 71 ps later at
+# global route than at the tree, and the skew rose to 125 ps.
+source $::env(TOP_FLOW_DIR)/clock_leaves.tcl
+set copies 0
+set queue $gate_pins
+while { [llength $queue] > 0 } {
+  set queue [lassign $queue iterm]
+  set gate [$iterm getInst]
+  set gated [[$gate findITerm GCLK] getNet]
+  if { $gated == "NULL" } {
+    continue
+  }
+  set points [clock_leaves::sink_points $gated]
+  if { [llength $points] < 2 || [clock_leaves::span $points] <= $::env(CLOCK_GATE_SPAN_UM) } {
+    clock_leaves::place_at_centre $gate $points
+    continue
+  }
+
+  # Cut the registers at the widest gap along the longer side
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set points [lsort -integer -index $axis $points]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set gap [expr { [lindex $points $i $axis] - [lindex $points [expr { $i - 1 }] $axis] }]
+    if { $gap > $widest } {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set far [lrange $points $cut end]
+
+  # Copy the gate, with the same clock, enable and test enable, for the far group
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$copies"]
+  set output [odb::dbNet_create $block "[$gated getName]_copy_$copies"]
+  incr copies
+  $output setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$copy findITerm GCLK] connect $output
+  foreach point $far {
+    set sink [lindex $point 0]
+    $sink disconnect
+    $sink connect $output
+  }
+  utl::info FLW 9331 [format "clock tree: %s split, %d registers move to %s (gap %.1f um)" \
+    [$gate getName] [llength $far] [$copy getName] [ord::dbu_to_microns $widest]]
+  lappend gate_pins [$copy findITerm CLK]
+  lappend queue $iterm [$copy findITerm CLK]
+}
+utl::info FLW 9332 "clock tree: $copies clock gates copied, [llength $gate_pins] in all"
+
 # Move the registers and the clock gates to two taps, so that the gated
 # registers can be balanced against the free ones. The taps sit beside the
 # centre buffer on its input net, because the clock gates and the trees
