@@ -487,13 +487,17 @@ place at somewhat more than its R = 4 count. The unique logic is about
 Floorplan
 ---------
 
-RTL freeze is declared at commit f4e909a, the last commit that changed the
-RTL, after the first routed top (run route_r5_top) and its sign-off run and
-IR check. It fixes the outline at 397.764 x 251.640 um (1.58 to 1), with
-tiles of 160.272 x 119.340 um, a spine of 68.1 um and a mid channel of
-8.64 um. Later RTL changes need a reason from a report, a review or a
-failing test. The derivation below starts from the trial at R = 4; the
-placement at R = 5 (run place_r5) took the figures above.
+The RTL of release 1.1 was frozen at commit f4e909a with an outline of
+397.764 x 251.640 um. The loop pipeline was then rebuilt to take one pair of
+rows a cycle, because the top's own logic was far over its size (see
+"Size"), and the spine was narrowed to match. RTL freeze is declared again at
+the last commit of release 1.2 that changes the RTL, which the README names.
+It fixes the outline at 380.106 x 251.640 um (1.51 to 1), with tiles of
+160.272 x 119.340 um, a spine of 50.49 um and a mid channel of 8.64 um.
+Later RTL changes need a reason from a report, a review or a failing test.
+The derivation below starts from the trial at R = 4; the placement at R = 5
+(run place_r5) and the half-rate loop pipeline (run area_r10_top) took the
+figures above.
 
 Tile
 ~~~~
@@ -556,7 +560,7 @@ and a margin of 8 rows (2.16 um) at the north and south edges:
 
 The top's floorplan script widens the spine from its 46-um minimum until the
 top's own cells, grown by 1.2 for scan, repair, the clock tree and hold
-buffers, fill half of the spine's area outside its memories. The mid
+buffers, fill a set share of the spine's area outside its memories (half up to release 1.1). The mid
 channels are left out of that area, because they carry only the clock trunk
 and the register port's wires, with their buffers. The spine is as high as
 the core, 251.6 - 2 x 2.16 = 247.3 um. With the top's synthesized cell area
@@ -571,12 +575,21 @@ the east and west edges:
     2 x 160.27 + 63.7 + 2 x 4.54 = 393.3 um.
 
 The die is therefore about 393 x 252 um, 1.56 to 1, close to the 3:2
-outline. The top at R = 5 captures 160 bits from each tile instead of 128,
-so its cells will need a somewhat wider spine than this. A spine of up to
-about 73 um keeps the outline within 1.6 to 1. The placement at R = 5 (run
-place_r5), with the top's cell area of 6,328 um2, took a spine of 68.1 um
-and a die of 397.764 x 251.640 um, 1.58 to 1, the outline that RTL freeze
-fixes.
+outline. A spine of up to about 73 um keeps the outline within 1.6 to 1.
+The placement at R = 5 (run place_r5), with the top's cell area of
+6,328 um2, took a spine of 68.1 um and a die of 397.764 x 251.640 um, the
+outline of release 1.1.
+
+That top routed its cells at half the spine's free area with room to spare:
+global routing used 21% of its resources and detailed routing ended without
+a violation after seven passes (run route_r9_top). The spine is therefore
+now sized for 55% of its free area. With the half-rate loop pipeline the
+top synthesizes at 4,959 um2, and the spine is
+
+    (1.2 x 4,959 / 0.55 + 1,659) / 247.3 = 50.5 um,
+
+which the pin grid of the mirrored tiles rounds to 50.49 um. The die is
+2 x 160.27 + 50.49 + 2 x 4.54 = 380.1 um wide, 1.51 to 1 and 95,650 um2.
 
 The mid channel is the one nearest 30 rows (8.1 um) that keeps the flipped
 tiles' pins on track, and it was 8.64 um in the trial, 1.36 um under the
