@@ -73,7 +73,7 @@
       "+test=sequences +seed=9",
       "+test=loads_errors",
       "+test=streams +seed=11",
-      "+test=column_gap"
+      "+test=loop_edges"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps"

@@ -1221,7 +1221,20 @@ def case_streams(case):
     case.status()
 
 
-def case_column_gap(case):
+def split_sum(rng, total, count=8):
+    """count INT8 values that add up to total."""
+    values = []
+    for index in range(count):
+        rest = count - index - 1
+        low = max(-128, total - 127 * rest)
+        high = min(127, total + 128 * rest)
+        value = int(rng.integers(low, high + 1))
+        values.append(value)
+        total -= value
+    return values
+
+
+def case_loop_edges(case):
     # Column-split passes of C = 12, where the next pass's first partial sum follows the last one
     # of the pass before by only 3 cycles. Each layer has passes that complete two units.
     layouts = [
@@ -1248,6 +1261,33 @@ def case_column_gap(case):
         case.submit_all(vectors)
         case.wait_outputs()
         case.status(label="layer done")
+
+    # Dequantizer sums within 4 of a rounding boundary: a s + 2^15 ends in 0 to 3 or in 65,532 to
+    # 65,535, and the bias puts z where one more or one less changes the identity output. The scales
+    # are odd and spread over many Booth digits, so that the carry-save pair splits the low bits in
+    # many ways. With x = eight times -128 and then eight times 1, a row's sum is -128 S1 + S2 for the
+    # sums S1 and S2 of its two weight words.
+    rng = case.rng
+    spec = LayerSpec(case, True, 16, 40, FUNCTION_IDENTITY, False, weight_base, scale_base)
+    endings = [65532, 65533, 65534, 65535, 0, 1, 2, 3]
+    for row in range(spec.layer.matrix_rows):
+        ending = endings[row % len(endings)]
+        scale = 2 * int(rng.integers(-8192, 8192)) + 1
+        residue = ((ending - 32768) * pow(scale, -1, 65536)) % 65536
+        accumulator = residue - 65536 * int(rng.integers(0, 2))
+        first = int(np.clip(-round(accumulator / 128), -1024, 1016))
+        second = accumulator + 128 * first
+        spec.matrix[row] = split_sum(rng, first) + split_sum(rng, second)
+        quotient = (accumulator * scale + 32768) >> 16
+        target = 256 * int(rng.integers(-1, 2)) + (127 if ending > 3 else 128)
+        spec.scale[row] = scale
+        spec.bias[row] = target - quotient
+    case.load(spec, most_words=16)
+    case.program(spec, "boundaries")
+    x_values = [-128] * 8 + [1] * 8
+    case.submit_all([spec.vector(x_values=x_values) for _ in range(2)])
+    case.wait_outputs()
+    case.status(label="boundaries done")
     case.read(REG_STEP_COUNT)
 
 
@@ -1263,7 +1303,7 @@ CASES = {
     "sequences": (case_sequences, 109),
     "loads_errors": (case_loads_errors, 110),
     "streams": (case_streams, 111),
-    "column_gap": (case_column_gap, 112),
+    "loop_edges": (case_loop_edges, 112),
 }
 
 
