@@ -170,9 +170,9 @@ vector for every 4R rows (row split) or every R rows (column split). Passes
 follow each other without idle cycles, but a pass lasts at least 2R cycles.
 
 An LSTM layer of H units has M = 4H rows. Rows 4u to 4u+3 are the i, f, g and
-o gates of unit u. The rows of a pass are taken in order, four at a time, so a
-unit can take rows from two tiles (row split) or from two passes (column
-split). For each unit the engine computes
+o gates of unit u. The rows of a pass are taken in order, two a cycle and
+four to a unit, so a unit can take rows from two tiles (row split) or from
+two passes (column split). For each unit the engine computes
 
 - i, f, o = sigmoid of the gate's pre-activation, g = tanh of it;
 - c(t) = f c(t-1) + i g, kept in the cell memory;

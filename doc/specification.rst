@@ -28,17 +28,18 @@ sums, so a row-split pass yields 4R = 20 rows, and the engine performs
 4 x 8R = 160 multiply-accumulates a cycle.
 
 The rows of a pass are numbered tile by tile, so row r of tile t is row
-5t + r of the pass. The loop pipeline takes them in order, four at a time, as
-the i, f, g and o rows of one hidden unit (or as four rows of a dense layer).
-A row-split pass therefore carries five units, and a unit can take rows from
-two tiles. For example, unit 1 of a pass is row 4 of tile 0 and rows 0 to 2
-of tile 1.
+5t + r of the pass. The loop pipeline takes them in order, two a cycle, and
+every four rows form a unit: the i, f, g and o rows of one hidden unit (or
+four rows of a dense layer). A row-split pass therefore carries five units,
+and a unit can take rows from two tiles. For example, unit 1 of a pass is
+row 4 of tile 0 and rows 0 to 2 of tile 1.
 
 A pass lasts at least 2R = 10 cycles. A row-split pass gives the loop
-pipeline R = 5 units and needs 2R = 10 scale words, each of two rows. The
-reduce unit hands out one unit a cycle and the scale memory gives one word a
-cycle, so a shorter pass would outrun the scale memory. The sequencer pads a
-short pass with cycles in which bcast_valid is low.
+pipeline 2R = 10 pairs of rows and needs 2R = 10 scale words, one for each
+pair. The reduce unit hands out one pair a cycle, and the scale memory gives
+one word a cycle. A shorter pass would therefore replace the captured sums
+before the last pair of the pass before had been handed out. The sequencer
+pads a short pass with cycles in which bcast_valid is low.
 
 In column split the four tiles hold the same R rows for four quarters of the
 columns. Each tile accumulates only the chunks of its own quarter, with its
@@ -253,25 +254,26 @@ result_index       out   7            its index k within the step
 result_last        out   1            the last word of the step
 =================  ====  ===========  ============================================================
 
-The recurrent loop is 23 cycles deep as built, against the limit of 30. The
-workload run measured 23 at R = 4. The loop pipeline's own share is 18
-cycles, from the last partial sum at its input to the last output word.
+The recurrent loop is 27 cycles deep as built, against the limit of 30, and
+the workload run measures 27. The loop pipeline's own share is 22 cycles,
+from the last partial sum at its input to the last output word.
 
 ======================================  ======
 Stage                                   Cycles
 ======================================  ======
-capture and first unit                  2
-hand out the other units of the pass    3
+capture and first pair                  2
+hand out the other units of the pass    6
+second pair of the last unit            1
 dequantize                              2
 gate PWL                                3
 cell update                             3
 tanh(c)                                 3
 h multiply and output word              2
-loop pipeline                           18
+loop pipeline                           22
 buffer write, swap and read             3
 broadcast register                      1
 tile input register                     1
-total                                   23
+total                                   27
 ======================================  ======
 
 Each count is the work placed in one 1.111-ns cycle on RVT and LVT cells at
@@ -279,28 +281,50 @@ the slow corner. Every multiplier is a radix-4 Booth array that ends in a
 carry-save pair, with its rounding constant and any added term (bias,
 intercept) folded into the array, so its final add falls in the next stage.
 
-- Capture and first unit (2). The partial sums are registered beside the
-  loop pipeline, and the unit register takes the first unit of the pass. In
+The loop pipeline takes one pair of rows a cycle: rows 0 and 1 of a unit
+(pair 0, the i and f rows of an LSTM unit), then rows 2 and 3 (pair 1, the g
+and o rows). Its arithmetic is shared in time between the two pairs. Every
+stage after the pair register has the depth that it had when the pipeline
+took a whole unit a cycle, counted from the pair, so only the hand-out adds
+to the loop.
+
+- Capture and first pair (2). The partial sums are registered beside the
+  loop pipeline, and the pair register takes pair 0 of the first unit. In
   column split each partial sum is staged once more, so that its add into
   the row's running sum has a cycle of its own.
-- Hand out the other units (3). The reduce unit hands out one unit of four
-  rows a cycle, so the last unit of a pass leaves one cycle after the first
-  for each further unit. The last pass of the throughput case holds rows 240
-  to 255, four units at both R = 4 and R = 5, so the count is 3. A step
-  whose last pass holds five units takes one cycle more, and one whose last
-  pass holds fewer than four takes one cycle less for each missing unit.
-- Dequantize (2). The product a s in carry-save form with the bias and the
-  rounding half, then the final add of bits 47 to 16. The saturation to Q3.12
-  is done at the PWL input.
-- Gate PWL (3). The saturation of z, the segment select and the slope and
-  intercept multiplexers, then the product k z in carry-save form, then the
-  final add. The saturation to Q1.14 follows at the unit's output.
-- Cell update (3). The products f c' and i g side by side in carry-save
-  form, then the final add and shift of each, then their sum, saturated to
-  Q3.12 on its way to the cell memory and the tanh unit.
-- tanh(c) (3). The same three stages as a gate.
+- Hand out the other units (6). The reduce unit hands out one pair a cycle,
+  so a unit leaves every two cycles, and pair 0 of the last unit of a pass
+  leaves two cycles after pair 0 of the unit before it. The last pass of the
+  throughput case holds rows 240 to 255, four units at both R = 4 and
+  R = 5, so the count is 6. A step whose last pass holds five units takes
+  two cycles more, and one whose last pass holds fewer than four takes two
+  cycles less for each missing unit.
+- Second pair of the last unit (1). Pair 1 leaves one cycle after pair 0,
+  and the unit's results follow pair 1.
+- Dequantize (2). Two dequantizers, one for each row of the pair. The
+  product a s in carry-save form with the bias and the rounding half, then
+  the final add of bits 47 to 16. The saturation to Q3.12 is done at the PWL
+  input.
+- Gate PWL (3). Two PWL units, one for each row of the pair. The saturation
+  of z, the segment select and the slope and intercept multiplexers, then
+  the product k z in carry-save form, then the final add and the saturation
+  to Q1.14, so y leaves a register. In an LSTM step the unit of row 0 of the
+  pair uses the sigmoid table for i and the tanh table for g, and the unit
+  of row 1 the sigmoid table for f and o. In a dense step both use the
+  step's function.
+- Cell update (3). One multiplier serves both pairs of a unit. With pair 0
+  it forms f c' in carry-save form while i is held, and in the next cycle
+  it forms i g with pair 1. One final adder gives the part of each product
+  in the cycle after its product, and the sum of the two parts is saturated
+  to Q3.12 on its way to the cell memory and the tanh unit. The sum is
+  registered three cycles after pair 1 leaves the gate PWL.
+- tanh(c) (3). The same three stages as a gate, once for each unit.
 - h multiply and output word (2). The product o tanh(c) in carry-save form,
   then the final add, the saturation and the packing into the output word.
+  o waits beside the cell update and tanh(c) in a delay line. A dense pair
+  writes its two result bytes from the gate PWL (pair 0 bytes 0 and 1 of
+  the unit's four, pair 1 bytes 2 and 3), the first pair of a word clears
+  the rest, and the word is complete with pair 1 of its last unit.
 - Buffer write, swap and read (3). The last h word is written into the idle
   buffer, the buffers swap and word 0 of the new active buffer is addressed,
   and the memory returns the word. The buffer memories are single-port, so
@@ -311,24 +335,38 @@ intercept) folded into the array, so its final add falls in the next stage.
   reads its weight word three edges after the buffer read. The idle buffer
   is only written.
 
-The limit is 30 cycles, which leaves a margin of 7. If timing closure needs
+The limit is 30 cycles, which leaves a margin of 3. If timing closure needs
 another stage in the loop, each stage costs one cycle of that margin and one
 of the step time's. The count holds only without contention, that is, when
 x(t+1) is already loaded in the idle buffer as h(t) completes and the output
 queue has room. Otherwise the next step waits, and LOOP_CYCLES reads more
-than 23.
+than 27.
 
-The scale memory is read ahead in unit order, two words for each unit (unit
-u takes words SCALE_BASE + 2u and SCALE_BASE + 2u + 1, modulo 256), and each
-pass reads the words of the units that it completes while it runs. A
-row-split pass completes five units and reads 10 words in its 10 cycles or
-more. A column-split pass completes one or two units, whose rows can lie in
-the pass before, so it reads two or four words. For example, counting from
-SCALE_BASE, the pass of rows 10 to 14 completes unit 2 (rows 8 to 11) and
-reads words 4 and 5, and the pass of rows 15 to 19 completes units 3 and 4
-and reads words 6 to 9. A final unit counts as completed by the last pass,
-which reads its two words too. c(t-1) is read from the cell memory two
-stages ahead of the cell update. Neither memory adds to the loop.
+A row-split pass's 10 pairs take 10 cycles, exactly the shortest pass, so
+the sums of the next pass replace the capture registers no earlier than the
+edge that takes the last pair. A column-split pass hands out at most two
+units, four pairs, from the running sums, and the next pass's first partial
+sum can replace those sums after the third pair. That happens at C = 12,
+where the last partial sum of one pass and the first of the next are only 3
+cycles apart. The reduce unit therefore copies the last pair and the rows
+left over for the next pass as the third pair leaves. A burst of two units
+leaves no rows over, so the copy and the leftover rows are never needed at
+once.
+
+The scale memory is read ahead in pair order, one word for each pair: pair 0
+of unit u takes word SCALE_BASE + 2u (rows 0 and 1) and pair 1 takes word
+SCALE_BASE + 2u + 1 (rows 2 and 3), modulo 256. Each pass reads the words of
+the units that it completes while it runs. A row-split pass completes five
+units and reads 10 words in its 10 cycles or more. The memory returns a word
+two cycles after its read, so a buffer of four words supplies a burst of any
+length, one word a cycle, once it is full. A column-split pass completes one
+or two units, whose rows can lie in the pass before, so it reads two or four
+words. For example, counting from SCALE_BASE, the pass of rows 10 to 14
+completes unit 2 (rows 8 to 11) and reads words 4 and 5, and the pass of
+rows 15 to 19 completes units 3 and 4 and reads words 6 to 9. A final unit
+counts as completed by the last pass, which reads its two words too. c(t-1)
+is read from the cell memory with pair 0, two stages ahead of its product.
+Neither memory adds to the loop.
 
 Step time, capacity and size
 ----------------------------
@@ -359,19 +397,23 @@ For a row-split step with no padded pass and no stall, therefore::
 =====  ===========  ======  ===  ====  ==============  ============  ============
 R      Rows a pass  Passes  P C  Loop  Step            MACs a cycle  Weights held
 =====  ===========  ======  ===  ====  ==============  ============  ============
-3      12           22      352  23    about 381       96            49,152
-4      16           16      256  23    285, measured   128           65,536
-5      20           13      208  23    about 237       160           81,920
+3      12           22      352  21    about 379       96            49,152
+4      16           16      256  27    about 289       128           65,536
+5      20           13      208  27    about 241       160           81,920
 =====  ===========  ======  ===  ====  ==============  ============  ============
 
-The trial's workload run at R = 4 measured lstm_step_cycles = 285 and
-recurrent_loop_cycles = 23, which the relation gives exactly. At R = 5 the
-throughput case takes 13 passes, 208 cycles, and its last pass holds four
-units (see "Loop pipeline"), so the loop stays at 23 and the step is about
-237 cycles against the 300-cycle limit. The step would still meet the limit
-with the loop at its own limit of 30 (244 cycles). At R = 3 the 22 passes
-alone take 352 cycles, and the engine gives 96 MACs a cycle instead of the
-required 128, so only R = 4 and R = 5 meet the step time.
+The loop is 19 + 2k cycles when the step's last pass holds k units (see
+"Loop pipeline"). The trial's workload run at R = 4 measured
+lstm_step_cycles = 285 and recurrent_loop_cycles = 23, which the relation
+gives exactly, with a loop pipeline that then took a whole unit a cycle. At
+R = 5 the throughput case takes 13 passes, 208 cycles, and its last pass
+holds four units, so the loop is 27 and the step about 241 cycles against
+the 300-cycle limit. The workload run measures both. A step whose last pass
+holds five units has a loop of 29 cycles. The step would still meet the
+limit with the loop at its own limit of 30 (244 cycles). At R = 3 the last
+of the 22 passes holds one unit, and the passes alone take 352 cycles. The
+engine then gives 96 MACs a cycle instead of the required 128, so only R = 4
+and R = 5 meet the step time.
 
 Weight capacity
 ~~~~~~~~~~~~~~~
@@ -456,7 +498,7 @@ Weights a tile              16,384             20,480
 Weights in the engine       65,536             81,920
 Shortest pass               8 cycles           10 cycles
 Scale words a pass          8                  10
-Throughput step             285 cycles         about 237 cycles
+Throughput step             285 cycles         about 241 cycles
 Placed cells a tile         16,283             about 20,300 (estimate)
 ==========================  =================  ============================
 
@@ -994,6 +1036,12 @@ streams           Vectors that trickle in with gaps while h words are written, w
                   dense vector longer than the running LSTM step's CX is sent during
                   that step and waits for its end (LSTM CX = 4, H = 32, then dense
                   CX = 8).
+loop_edges        Column-split layers of C = 12, in which the first partial sum of a pass
+                  follows the last one of the pass before by 3 cycles, while a burst of
+                  two units still has a pair to hand out: dense layers of 20, 15 and 13
+                  rows and LSTM layers of 17 and 10 units. Then a dense identity layer
+                  whose every row has a s + 2^15 within 4 of a multiple of 2^16, with
+                  the bias set so that z one higher or lower changes the output.
 ================  =======================================================================
 
 In every run the testbench also checks that reg_ack changes only at a rising
@@ -1006,9 +1054,9 @@ must stay under 40 seconds.
 
 Mutants that survive the bench get a better test. Those that are left
 break only the clock and memory rules above ("Tile pipeline", "Loop
-pipeline") and change no port under any legal stimulus. The testbench sees
-the engine at its ports alone, as sign-off's bench rules require, so no
-test can catch them:
+pipeline"), or a bit that the arithmetic never uses, and change no port
+under any legal stimulus. The testbench sees the engine at its ports alone,
+as sign-off's bench rules require, so no test can catch them:
 
 - the top's vector buffer bank 1 enable held at 1 adds reads that nothing
   captures, because the sequencer takes a word only one edge after an
@@ -1019,7 +1067,15 @@ test can catch them:
   the same value either way. The accumulator adds stale sums only after a
   pass's last chunk, because the chunks of a pass reach a tile in
   consecutive cycles, and the first chunk of the next pass loads it again.
-  These registers have no reset, so the reset term changes nothing.
+  These registers have no reset, so the reset term changes nothing;
+- the loop pipeline's stage 6 clock enable opened for pair 0 as well as
+  pair 1 loads the tag and the o delay register with pair 0's values, and
+  pair 1 loads them again at the next edge, before stage 7 reads them;
+- a dequantizer's carry-save sum inverted in any of bits 0 to 3. The carry
+  word is zero in those bits for every accumulator, scale and bias, so they
+  never carry into the bits from 16 up that z keeps. A SAT proof of the
+  product and final add alone (Yosys sat) shows it, where sign-off's proof
+  over the whole engine does not finish.
 
 Sign-off runs the bench on the RTL and on the netlists, and measures coverage
 and mutants on it. The project's own scripts cover the rest:
