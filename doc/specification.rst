@@ -502,16 +502,20 @@ Throughput step             285 cycles         about 241 cycles
 Placed cells a tile         16,283             about 20,300 (estimate)
 ==========================  =================  ============================
 
-The top's own logic is far over the architecture's estimate of 18,000
-cells: 47,151 in synthesis and 46,432 placed at R = 4, about 2.6 times the
-estimate. The loop pipeline alone is about 36,000 cells when synthesized on
-its own. The estimate did not allow for what the loop holds: four 32 x 16
-multipliers in the dequantizer, five PWL units with a 16-entry multiplexer
-of 32-bit table entries in front of each unit's 16 x 16 multiplier, and the
-three 16 x 16 multipliers of the cell update. Outside the loop, the output
-queue holds 16 words of 64 bits, and the PWL tables are 1,024 flip-flops in
-registers. The function is kept as specified. It is not cut to reach the
-estimate.
+The top's own logic is far over the architecture's estimate of 18,000 cells:
+47,151 in synthesis and 46,432 placed at R = 4, about 2.6 times the
+estimate. The loop pipeline alone was about 36,000 cells when synthesized on
+its own, while it still took a whole unit a cycle. The estimate did not
+allow for what the loop holds: two 32 x 16 multipliers in the dequantizer,
+two gate PWL units and the tanh(c) unit, each with a 16-entry multiplexer of
+32-bit table entries in front of its 16 x 16 multiplier, one 16 x 16
+cell-update multiplier shared by the two pairs of a unit, and the h
+multiplier. Sharing the arithmetic between the two pairs took the
+synthesized top at R = 5 from 50,827 to 38,924 cells, from 6,328 to
+4,959 um2 of cell area and from 7,190 to 6,336 flip-flops. Outside the loop,
+the output queue holds 16 words of 64 bits, and the PWL tables are 1,024
+flip-flops in registers. The function is kept as specified. It is not cut
+to reach the estimate.
 
 ===============  ==========================  ======================  ==================================
 Part             Placed cells                Requirements' estimate  Memories
