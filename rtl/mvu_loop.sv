@@ -63,7 +63,11 @@ module mvu_loop
   logic [1:0][31:0]   z_sum;
   logic [1:0][15:0]   y;
 
+  logic               cell_read_enable;
+  logic [5:0]         cell_read_address;
   logic [63:0]        cell_read_data;
+  logic               cell_write_enable;
+  logic [5:0]         cell_write_address;
   logic [15:0]        previous_cell;
   logic               cell_product_enable;
   logic               cell_product_clk;
@@ -222,14 +226,25 @@ module mvu_loop
     );
   end
 
-  // Read c(t-1) with pair 0, two cycles ahead of its product; a start step uses zero
+  // Read c(t-1) with pair 0, two cycles ahead of its product; a start step uses zero.
+  // A word is read only for the unit in its lane 0, and the macro's held read data serves the other
+  // three units, to avoid a read and a write of one word in the same cycle. A step hands out units in
+  // order from unit 0, so word k is read before any unit of the step writes it (unit 4k writes six
+  // cycles after the read), and the next read, for unit 4k+4, comes at least one cycle after unit
+  // 4k+3 has taken its lane.
+  assign cell_read_enable = stage_valid[3] & ~stage_tag[3].dense & ~stage_tag[3].pair & ~step_start_flag
+                            & (stage_tag[3].lane[1:0] == 2'd0);
+  assign cell_read_address = {1'b0, stage_tag[3].word[3:0], stage_tag[3].lane[2]};
+  assign cell_write_enable = stage_valid[8];
+  assign cell_write_address = {1'b0, stage_tag[8].word[3:0], stage_tag[8].lane[2]};
+
   mvu_rf_64x64 u_cell_memory (
     .clk          (core_clk),
-    .read_enable  (stage_valid[3] & ~stage_tag[3].dense & ~stage_tag[3].pair & ~step_start_flag),
-    .read_address ({1'b0, stage_tag[3].word[3:0], stage_tag[3].lane[2]}),
+    .read_enable  (cell_read_enable),
+    .read_address (cell_read_address),
     .read_data    (cell_read_data),
-    .write_enable (stage_valid[8]),
-    .write_address({1'b0, stage_tag[8].word[3:0], stage_tag[8].lane[2]}),
+    .write_enable (cell_write_enable),
+    .write_address(cell_write_address),
     .write_data   ({4{cell_state}}),
     .write_mask   (64'h0000_0000_0000_FFFF << (16 * stage_tag[8].lane[1:0]))
   );
@@ -366,5 +381,10 @@ module mvu_loop
 
   assert property (@(posedge core_clk) disable iff (!rst_n) stage_valid[6] |-> $past(forget_valid))
     else $error("pair 1 of unit %0d reached the cell multiplier without its pair 0", stage_tag[6].word);
+
+  // The cell memory's outcome for a read and a write of one word in one cycle is not defined
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+                   !(cell_read_enable && cell_write_enable && cell_read_address == cell_write_address))
+    else $error("cell memory word %0d read and written in one cycle", cell_read_address);
 
 endmodule
