@@ -1248,6 +1248,25 @@ def case_loop_edges(case):
     weight_base = 7
     scale_base = 250
     case.write(REG_CTRL, 1, "run")
+
+    # Measure the longest loop, whose last pass holds five units (H = 65), against the limit and the
+    # step time. The layer draws from a generator of its own, so that the layers after it keep theirs.
+    shared_rng = case.rng
+    case.rng = np.random.default_rng(1065)
+    spec = LayerSpec(case, False, 64, 65, weight_base=270, scale_base=120)
+    case.load(spec, most_words=128)
+    case.program(spec, "five-unit pass")
+    vectors = [spec.vector(start=True)] + [spec.vector() for _ in range(5)]
+    case.submit_all(vectors, "stream 6 steps")
+    case.wait_outputs("steps done")
+    case.op(OP_FIGURE_STEP, 300)
+    layer = spec.layer
+    pass_span = layer.passes * layer.pass_cycles - 1
+    case.op(OP_FIGURE_LOOP, 30, pass_span + 7, 3)
+    case.op(OP_STEP_CYCLES, 0, pass_span + 8, pass_span + 8 + 40)
+    case.status(label="layer done")
+    case.rng = shared_rng
+
     for number, (dense, x_elements, rows, function, steps) in enumerate(layouts):
         spec = LayerSpec(case, dense, x_elements, rows, function, True, weight_base, scale_base)
         weight_base += spec.words_per_row + 5
