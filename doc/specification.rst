@@ -73,11 +73,12 @@ Pass  Rows      Units completed   Rows held after
 
 When the step's last pass leaves held rows and the first of them is below M,
 the reduce unit hands them out after that pass as a final unit. Rows at or
-past M give zero results, as in every output word, and held rows that all
-lie at or past M are dropped. Only a dense layer needs the final unit, when
-M mod 20 is 5, 9, 10, 13, 14 or 15. For example, a layer of M = 5 completes
-unit 0 in its one pass and then sends row 4 alone as unit 1. An LSTM layer
-has M = 4H rows, so its last pass always completes its last unit.
+past M give zero results, as in every output word. When all the held rows
+lie at or past M, no final unit is formed. Only a dense layer needs the
+final unit, when M mod 20 is 5, 9, 10, 13, 14 or 15. For example, a layer
+of M = 5 completes unit 0 in its one pass and then sends row 4 alone as
+unit 1. An LSTM layer has M = 4H rows, so its last pass always completes
+its last unit.
 
 Arithmetic
 ----------
@@ -254,9 +255,10 @@ result_index       out   7            its index k within the step
 result_last        out   1            the last word of the step
 =================  ====  ===========  ============================================================
 
-The recurrent loop is 27 cycles deep as built, against the limit of 30, and
+The recurrent loop of the throughput case is 27 cycles deep as built, and
 the workload run measures 27. The loop pipeline's own share is 22 cycles,
-from the last partial sum at its input to the last output word.
+from the last partial sum at its input to the last output word. The table
+gives the stages of that case, whose last pass holds four units.
 
 ======================================  ======
 Stage                                   Cycles
@@ -287,6 +289,14 @@ and o rows). Its arithmetic is shared in time between the two pairs. Every
 stage after the pair register has the depth that it had when the pipeline
 took a whole unit a cycle, counted from the pair, so only the hand-out adds
 to the loop.
+
+Every unit that is handed out issues both pairs, each with a row mask, and a
+final unit does too. This holds even where pair 1 holds only rows at or past
+M. In a dense layer of M = 5, for example, the final unit 1 is pair 0 (row
+4, and row 5 masked) and pair 1 (rows 6 and 7, both masked). The masked
+rows give zero bytes, pair 1 of the final unit completes the last word, and
+each pair takes its own scale word, so a step reads two scale words for
+every unit.
 
 - Capture and first pair (2). The partial sums are registered beside the
   loop pipeline, and the pair register takes pair 0 of the first unit. In
@@ -335,12 +345,14 @@ to the loop.
   reads its weight word three edges after the buffer read. The idle buffer
   is only written.
 
-The limit is 30 cycles, which leaves a margin of 3. If timing closure needs
-another stage in the loop, each stage costs one cycle of that margin and one
-of the step time's. The count holds only without contention, that is, when
-x(t+1) is already loaded in the idle buffer as h(t) completes and the output
-queue has room. Otherwise the next step waits, and LOOP_CYCLES reads more
-than 27.
+A row-split step whose last pass holds k units has a loop of 19 + 2k
+cycles. The worst case is a last pass of five units (for example H = 65
+with a 64-element input), which gives 29 cycles against the limit of 30. No
+stage may therefore be added to the loop. A path that fails timing in the
+loop must be closed within the stages above. These counts hold only without
+contention, that is, when x(t+1) is already loaded in the idle buffer as
+h(t) completes and the output queue has room. Otherwise the next step
+waits, and LOOP_CYCLES reads more than 19 + 2k.
 
 A row-split pass's 10 pairs take 10 cycles, exactly the shortest pass, so
 the sums of the next pass replace the capture registers no earlier than the
@@ -364,9 +376,18 @@ or two units, whose rows can lie in the pass before, so it reads two or four
 words. For example, counting from SCALE_BASE, the pass of rows 10 to 14
 completes unit 2 (rows 8 to 11) and reads words 4 and 5, and the pass of
 rows 15 to 19 completes units 3 and 4 and reads words 6 to 9. A final unit
-counts as completed by the last pass, which reads its two words too. c(t-1)
-is read from the cell memory with pair 0, two stages ahead of its product.
-Neither memory adds to the loop.
+counts as completed by the last pass, which reads its two words too.
+
+The cell memory is read with pair 0, two stages ahead of its product, but
+only for a unit in lane 0 of its word (units 4k). The word's other three
+units take c(t-1) from the same read data, which the macro holds until its
+next read. A step hands out its units in order from unit 0, so word k is
+read before any unit of the step writes it (unit 4k writes six cycles after
+the read), and the next read, for unit 4k+4, comes at least one cycle after
+unit 4k+3 has taken its value. A word is therefore never read and written
+in the same cycle, a case whose outcome the two-port macro does not define,
+and an assertion in the loop pipeline checks it. Neither memory adds to the
+loop.
 
 Step time, capacity and size
 ----------------------------
@@ -402,18 +423,19 @@ R      Rows a pass  Passes  P C  Loop  Step            MACs a cycle  Weights hel
 5      20           13      208  27    about 241       160           81,920
 =====  ===========  ======  ===  ====  ==============  ============  ============
 
-The loop is 19 + 2k cycles when the step's last pass holds k units (see
-"Loop pipeline"). The trial's workload run at R = 4 measured
+The loop column follows from the units in the step's last pass (see "Loop
+pipeline"). The trial's workload run at R = 4 measured
 lstm_step_cycles = 285 and recurrent_loop_cycles = 23, which the relation
 gives exactly, with a loop pipeline that then took a whole unit a cycle. At
 R = 5 the throughput case takes 13 passes, 208 cycles, and its last pass
 holds four units, so the loop is 27 and the step about 241 cycles against
-the 300-cycle limit. The workload run measures both. A step whose last pass
-holds five units has a loop of 29 cycles. The step would still meet the
-limit with the loop at its own limit of 30 (244 cycles). At R = 3 the last
-of the 22 passes holds one unit, and the passes alone take 352 cycles. The
-engine then gives 96 MACs a cycle instead of the required 128, so only R = 4
-and R = 5 meet the step time.
+the 300-cycle limit. The workload run measures both. The loop_edges run
+measures the worst loop, of a last pass of five units, on a layer of H = 65
+with a 64-element input (C = 17, 13 passes): a loop of 29 cycles and a step
+of 13 x 17 + 6 + 29 = 256. At R = 3 the last of the 22 passes holds one
+unit, and the passes alone take 352 cycles. The engine then gives 96 MACs a
+cycle instead of the required 128, so only R = 4 and R = 5 meet the step
+time.
 
 Weight capacity
 ~~~~~~~~~~~~~~~
@@ -1040,12 +1062,15 @@ streams           Vectors that trickle in with gaps while h words are written, w
                   dense vector longer than the running LSTM step's CX is sent during
                   that step and waits for its end (LSTM CX = 4, H = 32, then dense
                   CX = 8).
-loop_edges        Column-split layers of C = 12, in which the first partial sum of a pass
-                  follows the last one of the pass before by 3 cycles, while a burst of
-                  two units still has a pair to hand out: dense layers of 20, 15 and 13
-                  rows and LSTM layers of 17 and 10 units. Then a dense identity layer
-                  whose every row has a s + 2^15 within 4 of a multiple of 2^16, with
-                  the bias set so that z one higher or lower changes the output.
+loop_edges        An LSTM layer of H = 65 and X = 64 over 6 steps, whose last pass holds
+                  five units, with the loop and the step measured and checked as in
+                  workload. Then column-split layers of C = 12, in which the first
+                  partial sum of a pass follows the last one of the pass before by 3
+                  cycles, while a burst of two units still has a pair to hand out:
+                  dense layers of 20, 15 and 13 rows and LSTM layers of 17 and 10
+                  units. Last, a dense identity layer whose every row has a s + 2^15
+                  within 4 of a multiple of 2^16, with the bias set so that z one
+                  higher or lower changes the output.
 ================  =======================================================================
 
 In every run the testbench also checks that reg_ack changes only at a rising
@@ -1053,8 +1078,9 @@ edge of reg_clk, or falls with a reset pin.
 
 The workload run prints lstm_step_cycles as measured at the output stream and
 reads recurrent_loop_cycles from LOOP_CYCLES over the register port. It
-checks the two against the relation in "Step time" above. All runs together
-must stay under 40 seconds.
+checks the two against the relation in "Step time" above, and the loop_edges
+run does the same for its layer of H = 65. All runs together must stay under
+40 seconds.
 
 Mutants that survive the bench get a better test. Those that are left
 break only the clock and memory rules above ("Tile pipeline", "Loop
