@@ -23,6 +23,14 @@ were already in the RTL, and all but part of DR-28 in the specification and
 the interface guide as well. The fourth case repeats the failing case of
 DR-14 at X = H = 64, and its test is added there.
 
+Rebuilding the loop pipeline to take one pair of rows a cycle, with its
+arithmetic shared between the two pairs of a unit, changed the
+architecture. The plan of this half-rate loop pipeline was therefore
+reviewed again by a reviewer who had no part in it and was given only the
+requirements and the plan. DR-31 to DR-35 are its findings. The reviewer's
+timing convention is kept in them: the pair register takes pair 0 of unit u
+at edge P_u.
+
 The last column names the run that covers each finding: a bench run of the
 testbench, named as in the specification, section "Verification plan", or a
 flow run, named as in the table of runs. Where no run covers a finding, it
@@ -32,7 +40,10 @@ route_r7_top (``make signoff`` at commit 8e5930b). The project's own checks that
 four-state reset simulation, flat timing, the scan shift simulation and the
 floorplan check) ran in the same ``make signoff`` run. They passed again, with
 sign-off's bench and gate-level simulation checks, in the ``make signoff``
-run of route_r9_top from an empty build/ (commit be27e83).
+run of route_r9_top from an empty build/ (commit be27e83). DR-31 to DR-35
+are covered on the RTL alone so far. All twelve bench runs, coverage and
+mutants passed in ``signoff run --only lock,design,bench,coverage,mutants``,
+and no netlist of the half-rate loop pipeline has been through sign-off yet.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +413,77 @@ run of route_r9_top from an empty build/ (commit be27e83).
      - core_reset: a 4-cycle core reset just after reg_ack rises, for a
        write and for a read. In every bench run the testbench checks that
        reg_ack changes only at a reg_clk edge or falls with a reset pin.
+   * - DR-31
+     - high
+     - In column split the last partial sum of one pass and the first of
+       the next are L - 3C/4 cycles apart, only 3 at C = 12, but a burst
+       of two units now takes 4 cycles. In an LSTM layer of H = 8 and
+       CX = 11 (C = 12, 7 passes), the first partial sum of pass 4 is
+       loaded into the running sums one edge before the last pair of pass
+       3 leaves, so the g and o rows of unit 4 are read as pass 4's rows.
+     - The reduce unit copies a burst's last pair, with the rows left over
+       for the next pass, as its third pair leaves. A burst of two units
+       leaves no rows over, so one register set serves both. Assertions
+       hold that column_sum and the capture registers are not replaced
+       before their pairs have left.
+     - loop_edges: column-split dense layers of 20, 15 and 13 rows and LSTM
+       layers of 17 and 10 units, all at C = 12. A hand-out that reads the
+       last pair from column_sum fails it in the first of these layers.
+   * - DR-32
+     - medium
+     - Every unit read c(t-1) with pair 0 at stage 3 (edge P_u + 4) and
+       wrote c with pair 1 at stage 8 (edge P_u + 10), so two units of one
+       cell memory word could read and write it in the same cycle. In the
+       throughput case the read for unit 3 meets the write of unit 0 in
+       word 0, and at C = 11 (LSTM X = 24, H = 64) units 4 and 6 meet in
+       word 1. The plan does not define what the two-port macro then
+       returns. The project's model returns the old word, so the bench
+       passed.
+     - A word is read only for unit 4k, and the macro's held read data
+       serves units 4k+1 to 4k+3. Units are handed out in order from unit
+       0, so a word is read before any unit of the step writes it, and the
+       next read comes at least one cycle after unit 4k+3 takes its value.
+       An assertion holds that no address is read and written in one
+       cycle.
+     - All twelve bench runs on the RTL, with the assertion. On the
+       schedule before the fix it failed in 10 of them (workload at
+       5,713 ns, word 0).
+   * - DR-33
+     - medium
+     - A last pass of five units (H = 65 with X = 64, C = 17) gives a loop
+       of 29 cycles against the limit of 30. One more register in the loop
+       makes it 30 and a second makes it 31, while the specification still
+       allowed added stages against a margin.
+     - The specification states 29 cycles as the worst case and that no
+       stage may be added to the loop, so a loop path that fails timing
+       must be closed within the existing stages.
+     - loop_edges: an LSTM layer of H = 65 and X = 64 measures a loop of
+       29 and a step of 256 cycles, checked against 30 and against the
+       step relation. workload measures 27 and 241.
+   * - DR-34
+     - low
+     - With M = 5 the final unit 1 is pair 0 (row 4, and row 5 masked) and
+       pair 1 (rows 6 and 7, both masked). If held rows at or past M were
+       dropped pair by pair, pair 1 would be skipped. Word 0 would then
+       never be complete, the step would never end, and scale word
+       SCALE_BASE + 3 would stay in the buffer for the next step. The same
+       holds for M mod 20 = 9, 10, 13 and 14.
+     - None in the RTL, which already issues both pairs of every unit. The
+       specification now states that every unit handed out, a final unit
+       included, issues both pairs with row masks.
+     - column_split: dense layers of M = 5 and 13, which end on a final
+       unit. dense: row-split layers of M = 45 and 61, whose last unit
+       has a wholly masked pair 1.
+   * - DR-35
+     - low
+     - The specification kept figures that the change made wrong: a loop
+       of 23 cycles, 3 of them for the hand-out, a throughput step of 237,
+       LOOP_CYCLES above 23 as the sign of contention (every uncontended
+       step now reads 27), and a shortest pass set by the scale memory
+       alone.
+     - Corrected in the specification, sections "Operation", "Loop
+       pipeline" and "Step time". The interface guide gives none of these
+       figures, and the definitions of LOOP_CYCLES and STEP_CYCLES did not
+       change.
+     - workload: a step of 241 and a loop of 27, checked against the
+       relation in "Step time".
