@@ -103,5 +103,7 @@ set_max_delay 10000 -from [get_ports scan_en]
 # Bound scan_en at the tile pins to the tile's shift budget, 6 ns after the
 # mean clock arrival. The tile's views carry no check on the pin, because
 # they are written in functional mode. The flow loads two corners and reads
-# the slow one's mean; a session of one corner reads its own.
+# the slow one's mean; a session of one corner reads its own. OpenSTA warns
+# that the pins are not valid endpoints (STA-1551) and times them as path
+# ends all the same.
 set_max_delay [expr {6000 + [mean_clock_arrival core_clk slow]}] -from [get_ports scan_en] -to [get_pins u_tile_*/scan_en]
