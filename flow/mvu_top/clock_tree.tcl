@@ -189,6 +189,7 @@ foreach iterm $gate_pins {
 # global route than at the tree, and the skew rose to 125 ps.
 source $::env(TOP_FLOW_DIR)/clock_leaves.tcl
 set copies 0
+set gate_roots [dict create]
 set queue $gate_pins
 while { [llength $queue] > 0 } {
   set queue [lassign $queue iterm]
@@ -221,8 +222,12 @@ while { [llength $queue] > 0 } {
   set far [lrange $points $cut end]
 
   # Copy the gate, with the same clock, enable and test enable, for the far group
-  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$copies"]
-  set output [odb::dbNet_create $block "[$gated getName]_copy_$copies"]
+  # A copy is named after the gate that synthesis made, not after the copy
+  # that it was cut from, so that names stay one level deep
+  set root [expr { [dict exists $gate_roots [$gate getName]] ? [dict get $gate_roots [$gate getName]] : $gate }]
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$root getName]_copy_$copies"]
+  set output [odb::dbNet_create $block "[[[$root findITerm GCLK] getNet] getName]_copy_$copies"]
+  dict set gate_roots [$copy getName] $root
   incr copies
   $output setSigType CLOCK
   foreach pin {CLK ENA SE} {
