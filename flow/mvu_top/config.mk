@@ -113,8 +113,8 @@ export CLOCK_PAD_ROUNDS = 6
 # Clock gates one to a 4.32-um slot (8 rows), leaf sinks within 60 um
 export CLOCK_GATE_PITCH = 4.32
 export CLOCK_LEAF_SPAN_UM = 60
-# Registers of one clock gate within 60 um, else the gate is copied (clock_tree.tcl)
-export CLOCK_GATE_SPAN_UM = 60
+# Registers of one clock gate within 100 um, else the gate is copied (clock_tree.tcl)
+export CLOCK_GATE_SPAN_UM = 100
 # Gates on one net within a 10-um square that ask for the same number of
 # balance pads share one chain of pads
 export CLOCK_PAD_SHARE_UM = 10
