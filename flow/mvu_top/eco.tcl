@@ -110,6 +110,21 @@ proc eco::route {arguments} {
   }
 }
 
+# Violations and their nets in the router's report
+proc eco::drc_nets {report} {
+  set source [open $report]
+  set text [read $source]
+  close $source
+  set count [regexp -all -line {^\s*violation type:} $text]
+  set names [dict create]
+  foreach {- list} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $list] {
+      dict set names $name 1
+    }
+  }
+  return [list $count [dict keys $names]]
+}
+
 # Read the routed top and its extracted parasitics
 log_cmd read_db $eco::base/6_final.odb
 # The constraints that the final report read, with their reference pins
@@ -228,6 +243,28 @@ if { [dict size $nets] > 0 } {
     repair_antennas
     eco::route $route_args
     incr rounds
+  }
+
+  # Rip up every net of a violation that the router left, the old nets
+  # beside the new ones too, and route them again. In the first run of
+  # release 1.2 three new buffers' nets stayed shorted against clock leaf
+  # wires through all 30 iterations.
+  for {set round 1} {$round < $::env(ECO_ROUTE_ATTEMPTS)} {incr round} {
+    lassign [eco::drc_nets $::env(REPORTS_DIR)/eco_route_drc.rpt] count names
+    if { $count == 0 } {
+      break
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        error "eco: the routing report names net $name, which is not in the database"
+      }
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 9422 "eco: $count violations left, round $round routes [llength $names] nets again: [join $names { }]"
+    eco::route $route_args
   }
 } else {
   utl::info FLW 9419 "eco: no net changed, detailed routing skipped"
