@@ -141,9 +141,9 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 
 set block [eco::block]
 eco::timing "before"
-eco::drv_count "before, scan_mode held at 0"
+set drv_held [eco::drv_count "before, scan_mode held at 0"]
 unset_case_analysis [get_ports scan_mode]
-set drv_before [eco::drv_count "before, scan_mode free"]
+set drv_free [eco::drv_count "before, scan_mode free"]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Every cell as it stands: master, place and status
@@ -170,9 +170,17 @@ foreach name $slow_nets {
 }
 
 # 2. Slew, capacitance and fanout, scan_mode free
-unset_case_analysis [get_ports scan_mode]
-log_cmd repair_design -slew_margin $eco::slew_margin_pct -cap_margin $eco::slew_margin_pct
-set_case_analysis 0 [get_ports scan_mode]
+# Repair only where the routed top misses a limit. With none missed, the
+# margin alone put long-wire buffers on three 40-um nets through the
+# centre in the first run of release 1.2, and their new wires stayed
+# shorted against clock leaf wires however often they were routed again.
+if { $drv_held > 0 || $drv_free > 0 } {
+  unset_case_analysis [get_ports scan_mode]
+  log_cmd repair_design -slew_margin $eco::slew_margin_pct -cap_margin $eco::slew_margin_pct
+  set_case_analysis 0 [get_ports scan_mode]
+} else {
+  utl::info FLW 9423 "eco: no slew, capacitance or fanout violation, repair_design skipped"
+}
 
 # 3. Setup at every corner
 # Skip buffer removal, whose slew estimate crashed on the routed top
@@ -214,9 +222,19 @@ foreach inst $changed {
   }
 }
 
-# Route again every net on a changed cell
+# Route again every net on a changed cell, except where a cell only
+# changed its Vt, whose pins and footprint stay as they were
 set nets [dict create]
 foreach inst $changed {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master location
+    regsub {_ASAP7_75t_[LR]$} $master "" old_base
+    regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] "" new_base
+    if { $old_base eq $new_base && $location eq [$inst getLocation] } {
+      continue
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
