@@ -23,6 +23,7 @@ help:
 	@echo "make tile-final       fill, final report and GDS"
 	@echo "make tile-abstract    LEF and slow, typical and fast Liberty of the tile (ABSTRACT_STAGE=final or place)"
 	@echo "make tile-picture     picture of the placed tile"
+	@echo "make top-picture      floorplan picture of the routed top (RUN_DB, PICTURE)"
 	@echo "make tile-check       floorplan and scan targets of the placed tile"
 	@echo "make floorplan-check  the same for the tile, and for the top once it is placed"
 	@echo "make floorplan-check-selftest  the floorplan check on damaged copies"
@@ -168,6 +169,22 @@ do-tile-abstract:
 tile-picture: tile-place
 	PICTURE_DB=$(TILE_RESULTS)/3_place.odb PICTURE_OUT=$(TILE)/place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit $(PROJECT_ROOT)/flow/common/picture.tcl
+
+# Floorplan picture of the routed top: its tiles with their memories, the
+# top's memories and logic, and the mid channel. The databases are read in
+# OpenROAD and the picture is drawn with KLayout's Python.
+RUN_DB ?= $(BUILD)/mvu_top/results/asap7/mvu_top/eco/6_final.odb
+TILE_DB ?= $(TILE_RESULTS)/6_final.odb
+PICTURE ?= $(BUILD)/picture/top_floorplan.png
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+.PHONY: top-picture
+top-picture:
+	@mkdir -p $(BUILD)/picture
+	$(OPENROAD) -python -exit $(PROJECT_ROOT)/flow/common/floorplan_picture.py extract --odb $(RUN_DB) \
+	  --tile-odb $(TILE_DB) --out $(BUILD)/picture/$(basename $(notdir $(PICTURE))).json
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/flow/common/floorplan_picture.py draw \
+	  --geometry $(BUILD)/picture/$(basename $(notdir $(PICTURE))).json --out $(PICTURE)
 
 # Floorplan and scan targets
 

@@ -86,13 +86,24 @@ def read_settings(path):
     return values
 
 
+def shown(path):
+    """A path as the report prints it, from the project root where it lies in the project."""
+    path = Path(path).absolute()
+    if path.is_relative_to(ROOT):
+        return str(path.relative_to(ROOT))
+    build = (ROOT / "build").resolve()
+    if path.resolve().is_relative_to(build):
+        return str("build" / path.resolve().relative_to(build))
+    return str(path)
+
+
 def read_block(path):
     if not Path(path).is_file():
-        raise SystemExit(f"check_floorplan: no database {path}")
+        raise SystemExit(f"check_floorplan: no database {shown(path)}")
     db = odb.dbDatabase.create()
     odb.read_db(db, str(path))
     if db.getChip() is None or db.getChip().getBlock() is None:
-        raise SystemExit(f"check_floorplan: {path} holds no design")
+        raise SystemExit(f"check_floorplan: {shown(path)} holds no design")
     return db, db.getChip().getBlock()
 
 
@@ -107,7 +118,7 @@ def read_intent(path):
             name, x, y, orientation, facing = match.groups()
             intent[name] = (float(x), float(y), orientation, facing)
     if not intent:
-        raise ValueError(f"no memory places in {path}")
+        raise ValueError(f"no memory places in {shown(path)}")
     return intent
 
 
@@ -272,9 +283,9 @@ def scan_flops(block):
 def check_layer_setting(settings_path, wanted):
     settings = read_settings(settings_path)
     value = settings.get("MAX_ROUTING_LAYER")
-    figure = f"MAX_ROUTING_LAYER = {value} in {settings_path} (wanted {wanted})"
+    figure = f"MAX_ROUTING_LAYER = {value} in {shown(settings_path)} (wanted {wanted})"
     if value is None:
-        return figure, [f"{settings_path} sets no MAX_ROUTING_LAYER"]
+        return figure, [f"{shown(settings_path)} sets no MAX_ROUTING_LAYER"]
     if value != wanted:
         return figure, [f"MAX_ROUTING_LAYER is {value}, the specification's top layer here is {wanted}"]
     return figure, []
@@ -486,7 +497,7 @@ def check_tile(arguments):
     checks = Checks("tile")
     db, block = read_block(arguments.tile_odb)
     floorplan = Path(arguments.tile_floorplan)
-    print(f"tile: {arguments.tile_odb}, settings {arguments.tile_settings}, floorplan {floorplan}")
+    print(f"tile: {shown(arguments.tile_odb)}, settings {shown(arguments.tile_settings)}, floorplan {shown(floorplan)}")
     checks.run("utilization", check_utilization, block)
     checks.run("height", check_row_pairs, block)
     checks.run("memories", lambda: check_memories(block, read_intent(floorplan / "macros.tcl")))
@@ -649,7 +660,7 @@ def check_tile_chain_ports(block):
 def check_top(arguments):
     checks = Checks("top")
     db, block = read_block(arguments.top_odb)
-    print(f"top: {arguments.top_odb}, settings {arguments.top_settings}")
+    print(f"top: {shown(arguments.top_odb)}, settings {shown(arguments.top_settings)}")
     checks.run("tile orientations", check_tile_orientations, block)
     checks.run("channels", check_channels, block)
     checks.run("aspect", check_aspect, block)
@@ -688,7 +699,7 @@ def main():
         if Path(arguments.top_settings).is_file() and Path(arguments.top_odb).is_file():
             levels.append("top")
         else:
-            print(f"top: not placed yet ({arguments.top_odb}), so only the tile is checked")
+            print(f"top: not placed yet ({shown(arguments.top_odb)}), so only the tile is checked")
 
     results = [check_tile(arguments) if level == "tile" else check_top(arguments) for level in levels]
     failed = [f"{checks.level} {name}" for checks in results for name in checks.failed]

@@ -31,6 +31,17 @@ class FlatError(Exception):
     pass
 
 
+def shown(path):
+    """A path as the reports print it, from the project root where it lies in the project."""
+    path = Path(path).absolute()
+    if path.is_relative_to(ROOT):
+        return str(path.relative_to(ROOT))
+    build = (ROOT / "build").resolve()
+    if path.resolve().is_relative_to(build):
+        return str("build" / path.resolve().relative_to(build))
+    return str(path)
+
+
 def corner_libraries(corner):
     """The corner's RVT and LVT Liberty files as the platform lists them, and every memory view."""
     prefix, tag = CORNERS[corner]
@@ -45,9 +56,9 @@ def corner_libraries(corner):
     if not all(f"_{tag}_" in file.name for file in files):
         raise FlatError(f"{prefix}_NLDM_LIB_FILES_T lists a file of another corner")
     files += sorted(LIBS.glob("fakeram*.lib")) + sorted(LIBS.glob("fakeregfile*.lib"))
-    missing = [str(file) for file in files if not file.is_file()]
+    missing = [file for file in files if not file.is_file()]
     if missing:
-        raise FlatError("missing Liberty: " + ", ".join(missing))
+        raise FlatError("missing Liberty: " + ", ".join(shown(file) for file in missing))
     return files
 
 
@@ -63,7 +74,7 @@ def read_latencies(path):
                 raise ValueError
             clock, late, early, pin = fields[0], float(fields[1]), float(fields[2]), fields[3]
         except ValueError:
-            raise FlatError(f"{path}:{number}: can't parse: {line}")
+            raise FlatError(f"{shown(path)}:{number}: can't parse: {line}")
         sinks.setdefault(clock, []).append((late, early, pin))
     return sinks
 
@@ -71,7 +82,7 @@ def read_latencies(path):
 def netlist_of(path, out, level):
     """The netlist itself, or one written from a database."""
     if not path.is_file():
-        raise FlatError(f"no netlist {path}")
+        raise FlatError(f"no netlist {shown(path)}")
     if path.suffix != ".odb":
         return path
     if not shutil.which("openroad"):
@@ -79,11 +90,11 @@ def netlist_of(path, out, level):
     written = out / f"{level}_{path.stem}.v"
     script = out / f"write_{written.stem}.tcl"
     script.write_text(f"read_db {{{path}}}\nwrite_verilog {{{written}}}\n")
-    print(f"flat: writing the netlist of {path}", flush=True)
+    print(f"flat: writing the netlist of {shown(path)}", flush=True)
     result = subprocess.run(["openroad", "-no_init", "-threads", "1", "-exit", str(script)],
                             capture_output=True, text=True)
     if result.returncode != 0 or not written.is_file():
-        raise FlatError(f"openroad could not write the netlist of {path}")
+        raise FlatError(f"openroad could not write the netlist of {shown(path)}")
     return written
 
 
@@ -94,26 +105,28 @@ def run_session(arguments, mode, corner):
         for level in spef:
             path = Path(getattr(arguments, f"{level}_spef").format(corner=corner, tag=CORNERS[corner][1]))
             if not path.is_file():
-                raise FlatError(f"no {level} SPEF {path} for the {corner} corner")
-            spef[level] = str(path)
+                raise FlatError(f"no {level} SPEF {shown(path)} for the {corner} corner")
+            spef[level] = shown(path)
+
+    # Run from the project root with paths from it, so that the logs name no machine's folders
     environment = dict(os.environ)
     environment.update(
-        FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(out),
-        FLAT_LIBS=" ".join(str(file) for file in corner_libraries(corner)),
-        FLAT_TOP_NETLIST=str(arguments.top_netlist), FLAT_TILE_NETLIST=str(arguments.tile_netlist),
+        FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=shown(out),
+        FLAT_LIBS=" ".join(shown(file) for file in corner_libraries(corner)),
+        FLAT_TOP_NETLIST=shown(arguments.top_netlist), FLAT_TILE_NETLIST=shown(arguments.tile_netlist),
         FLAT_TOP_SPEF=spef["top"], FLAT_TILE_SPEF=spef["tile"],
-        FLAT_SDC=str(arguments.sdc_dir / f"{mode}.sdc"))
-    command = ["sta", "-no_splash", "-threads", str(arguments.threads), "-exit", str(ROOT / "scripts/flat_timing.tcl")]
+        FLAT_SDC=shown(arguments.sdc_dir / f"{mode}.sdc"))
+    command = ["sta", "-no_splash", "-threads", str(arguments.threads), "-exit", "scripts/flat_timing.tcl"]
     log = out / f"session_{mode}_{corner}.log"
     start = time.time()
     with open(log, "w") as stream:
-        status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
+        status = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, env=environment,
                                 timeout=arguments.timeout).returncode
     text = log.read_text()
     lines = text.splitlines()
     if status != 0 or not lines or lines[-1] != "flat: session done":
         tail = "\n".join(lines[-5:])
-        raise FlatError(f"the {mode} {corner} session failed (exit {status}, log {log}):\n{tail}")
+        raise FlatError(f"the {mode} {corner} session failed (exit {status}, log {shown(log)}):\n{tail}")
 
     # Fail on a cell without a timing model, physical-only cells aside
     missing = sorted(set(re.findall(r"module (\S+) not found", text)))
@@ -134,7 +147,7 @@ def run_session(arguments, mode, corner):
 
     results = [RESULT.match(line) for line in lines if line.startswith("flat: result")]
     if len(results) != 1 or results[0] is None:
-        raise FlatError(f"no readable result line in {log}")
+        raise FlatError(f"no readable result line in {shown(log)}")
     _, _, setup, hold, unconstrained, unannotated = results[0].groups()
     figures = dict(setup=float(setup), hold=float(hold), unconstrained=int(unconstrained),
                    unannotated=int(unannotated))
@@ -190,6 +203,8 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
     arguments = parser.parse_args()
+    for name in ("top_netlist", "tile_netlist", "sdc_dir", "out"):
+        setattr(arguments, name, getattr(arguments, name).absolute())
 
     start = time.time()
     arguments.out.mkdir(parents=True, exist_ok=True)
@@ -208,7 +223,7 @@ def main():
         arguments.tile_netlist = netlist_of(arguments.tile_netlist, arguments.out, "tile")
         for mode in arguments.modes:
             if not (arguments.sdc_dir / f"{mode}.sdc").is_file():
-                raise FlatError(f"no {mode}.sdc in {arguments.sdc_dir}")
+                raise FlatError(f"no {mode}.sdc in {shown(arguments.sdc_dir)}")
         for mode in arguments.modes:
             for corner in arguments.corners:
                 print(f"flat: running {mode} at the {corner} corner", flush=True)
@@ -235,11 +250,11 @@ def main():
         print(f"flat: ERROR {error}")
 
     # Write both results
-    source = [f"Top netlist {arguments.top_netlist}", f"Tile netlist {arguments.tile_netlist}, for each copy"]
+    source = [f"Top netlist {shown(arguments.top_netlist)}", f"Tile netlist {shown(arguments.tile_netlist)}, for each copy"]
     if arguments.no_parasitics:
         source.append(NO_PARASITICS)
     else:
-        source.append(f"Parasitics {arguments.top_spef} and {arguments.tile_spef}")
+        source.append(f"Parasitics {shown(arguments.top_spef)} and {shown(arguments.tile_spef)}")
     timing_verdict = "FLAT TIMING FAIL" if timing_failures else "FLAT TIMING PASS"
     timing = ["Flat timing of mvu_top with its four tiles", "", *source, "",
               f"{'Mode':<8}{'Corner':<8}{'Setup ps':>10}{'Hold ps':>10}{'Unconstrained':>15}{'Unannotated':>14}",
@@ -259,8 +274,8 @@ def main():
 
     for failure in timing_failures + tree_failures:
         print(f"flat: FAIL {failure}")
-    print(f"flat: {timing_verdict}, {tree_verdict}; results in {arguments.out / 'flat_timing.txt'} and "
-          f"{arguments.out / 'clock_tree.txt'} ({time.time() - start:.0f} s)")
+    print(f"flat: {timing_verdict}, {tree_verdict}; results in {shown(arguments.out / 'flat_timing.txt')} and "
+          f"{shown(arguments.out / 'clock_tree.txt')} ({time.time() - start:.0f} s)")
     if arguments.no_parasitics:
         print(f"flat: {NO_PARASITICS}")
     failed = timing_failures or tree_failures
