@@ -916,9 +916,16 @@ M8 and M9 straps        p/w    VDD          VSS          Database
 1.6 um, 17.6-um pitch   11     4.98%        4.50%        routed top of route_r5_top
 1.6 um, 8.8-um pitch    5.5    2.62%        2.53%        placed top of route_r6_top
 1.8 um, 6.0-um pitch    3.3    1.92%        1.84%        placed top of route_r6_top
+1.8 um, 6.0-um pitch    3.3    2.54%        2.74%        area_r10_top, M7 every 10.8 um
+1.8 um, 6.0-um pitch    3.3    1.45%        1.14%        area_r10_top, M7 every 5.4 um
 ======================  =====  ===========  ===========  ==========================
 
-The worst point is inside a tile in every case. Sign-off's run of
+The worst point is inside a tile in every case. The analysis draws a
+tile's current near one point of its M6 pins, so the M7 straps next to
+that point decide much of the tile's drop. On the outline of release 1.2
+the mirrored tiles' point lay 4 um from the nearest M7 pair at a 10.8-um
+pitch, against 0.4 um for the other two tiles, and their drop rose to
+2.74%. The top's M7 straps are therefore drawn every 5.4 um. Sign-off's run of
 route_r5_top read 3.23% at the cell memory because it counted the tiles at
 no power at all, since the tile's own run had not finished.
 

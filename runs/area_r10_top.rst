@@ -122,3 +122,137 @@ global route and 3 at the ECO stage). The database after the clock tree
 stage (base/4_cts.odb) holds 5,037 hold buffers where the stage's log
 reports "Inserted 4206 hold buffers", and global route added the 95 that
 its log reports (base/5_1_grt.odb, 5,132), which stayed to the end.
+
+Loop pipeline at the rate of its passes
+---------------------------------------
+
+The table above shows the loop pipeline as the largest part of the top,
+built to take one unit of four rows every cycle while the passes supply at
+most one unit every two cycles. The loop now takes one pair of rows a cycle
+(commits 5c8b449 to 3246388): two dequantizer slots, two gate PWL units,
+one cell-update multiplier shared by the forget and input products, and the
+tanh(c) and h units as before, each unit's two pairs following one another.
+The specification's "Loop pipeline" and "Step time" give the new stage
+table and counts. Only a step's last pass adds cycles, so the bench's
+relation between the loop and the step holds.
+
+==============================  ==================  ==================
+Figure                          Release 1.1         Release 1.2
+==============================  ==================  ==================
+Top, synthesized cells          50,827              39,121
+Top, synthesized area           6,328 um2           4,957 um2
+Top, flops                      7,190               6,336
+LSTM step, workload             237 cycles          241 cycles
+Recurrent loop, workload        23 cycles           27 cycles
+Worst loop (loop_edges, H=65)   not measured        29 cycles, step 256
+==============================  ==================  ==================
+
+The bench figures come from ``signoff run signoff/mvu_top.toml --only
+lock,design,bench,coverage,mutants`` at commit ca58c86 (all five PASS,
+coverage and mutants included, three mutants surviving as the
+specification's "Verification plan" lists). The locked limits are 300 and
+30 cycles.
+
+Spine width
+-----------
+
+route_r9_top's spine of 68.148 um placed the top at 50% of its free area
+and routed with 21.45% of the global-route resources and no overflow. With
+the smaller loop, the floorplan generator now sizes the spine for 55%
+(TARGET_DENSITY 0.55): a spine of 50.490 um and an outline of
+380.106 x 251.640 um (95,649.87 um2, 1.51 to 1), against 397.764 x
+251.640 um (100,093 um2). Mid channel, tile orientations, pin edges and
+memory places are unchanged. Global routing of the release top
+(route_r10_top) ended with no overflow at 22.46% of the resources, with M2
+at 34.8% and M3 at 34.0%. The placement density in 3-um bins over the
+centre (x 160 to 220 um, y 90 to 162 um, flow/common/area_picture.tcl on
+5_1_grt.odb) lies between 40% and 80% in most bins, with scattered bins
+above 80%:
+
+.. image:: route_r10_top_centre_density.png
+   :width: 45%
+
+A narrower spine was not tried in this job. The 55% spine meets the
+96,000 um2 goal and routed in 7 min 39 s with no violation left. How much
+narrower the spine could be was not measured.
+
+Clock gate copies
+-----------------
+
+route_r9_top's worst hold (+6.6 ps) came through the leaf
+clkbuf_leaf_45 of u_loop.g_row[0].u_dequant.product_clk, on a gated net
+whose registers lay north and south of the loop. The clock tree stage now
+copies a clock gate whose registers lie more than CLOCK_GATE_SPAN_UM apart:
+the registers are cut at the widest gap along the longer side, the copy
+(same clock, enable and test enable) takes the far group, and every gate is
+placed at the centre of its registers (flow/mvu_top/clock_tree.tcl). Two
+spans were run to global route side by side on the same RTL and floorplan:
+
+==============================  ==================  ==================
+At global route                 60 um               100 um
+==============================  ==================  ==================
+Gates copied, gates in all      133, 214            22, 103
+Clock tree cells                1,748 (302.05 um2)  1,469 (263.08 um2)
+Balance pads                    274 (27.96 um2)     97 (9.90 um2)
+Hold buffers                    2,411 (175.76 um2)  1,738 (126.70 um2)
+Top's own cells                 43,465              42,206
+Top's own area                  6,018.67 um2        5,871.29 um2
+Setup at SS                     +26.2 ps            +29.3 ps
+Hold at FF                      +15.0 ps            +14.8 ps
+Skew, insertion (flow)          83.2 ps, 544.0 ps   83.1 ps, 542.6 ps
+Worst clock slew at TT          34.4 ps             59.4 ps on 15 pins
+==============================  ==================  ==================
+
+At 60 um the first hold pass of the tree stage stayed at -2.1 ps against
+its margin on u_output_if.word_taken for over 700 iterations while it
+buffered other endpoints, and the extra gates brought 177 more balance
+pads. The 100-um span was kept (commit 671feef). Its one slow leaf at global
+route was not slow once routed: the ECO stage's clock slew check at TT
+found no leaf over 50 ps on the routed top.
+
+Hold buffers by path class
+--------------------------
+
+The hold repair of release 1.1 placed 3,761 buffers on scan links, 2,845
+of them between registers on one leaf, all at the 20-ps margin. The top's
+repair now leaves the scan inputs out of its first pass (SE does not gate
+their hold checks), and repairs them in a second pass at 15 ps
+(repair_timing_by_class, flow/mvu_top/repair.tcl); the ECO stage repairs
+hold at 12 ps so that sign-off and flat timing keep +10 ps.
+
+=====================  ==============  ==============
+Path class             route_r9_top    route_r10_top
+=====================  ==============  ==============
+scan link              3,761           553
+to a tile pin          16              10
+from a tile pin        1               4
+from or to a top port  577             455
+inside the spine       777             717
+Total                  5,132           1,739
+=====================  ==============  ==============
+
+The port buffers are nearly all on in_data into the input interface, whose
+minimum input delay of 0 counts from the mean clock arrival (specification,
+"Port budgets"), so they stay.
+
+ECO routing
+-----------
+
+The first ECO stage on the routed release top inserted three long-wire
+buffers on 40-um nets into u_loop.u_reduce.pair_data (repair_design at its
+10% slew margin, with no limit missed), resized three cells by Vt and added
+one hold buffer. Detailed routing of the 18 touched nets left 9 violations
+(shorts and end-of-line spacing on M3 against two register-file clock
+leaves, and a V4 cut spacing) after all 30 iterations:
+
+    [WARNING FLW-9411] eco: detailed routing left 9 violations
+
+Ripping up every net of a violation, old and new, and routing them again
+(commit e4b073e) left the same 9 in each of three rounds. The stage now
+runs repair_design only where the routed top misses a limit (none did, in
+either scan_mode setting), and keeps the wires of cells that only change
+Vt (commit 7c785f1). The third ECO run routed 2 nets again with no
+violation:
+
+    [INFO FLW-9423] eco: no slew, capacitance or fanout violation, repair_design skipped
+    [INFO FLW-9412] eco: detailed routing left no violation

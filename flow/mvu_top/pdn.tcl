@@ -18,7 +18,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Start the M7 straps 2 um east of the clock trunk, which runs north on M7
 # from the corner pin, so that they leave it a clear column.
 set core_x0 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-set m7_pitch 10.8
+# Every 5.4 um rather than 10.8: a tile draws its current near one point of
+# its M6 pins in the IR analysis, and on the 380-um outline the mirrored
+# tiles' point fell 4 um from the nearest M7 pair, which read 2.74% of drop.
+set m7_pitch 5.4
 set m7_offset [expr {fmod($::env(CLOCK_TRUNK_X) - $core_x0 + 2.0, $m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 # Set M8 and M9, which carry power only, at the width and pitch that the
