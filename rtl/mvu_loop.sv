@@ -374,17 +374,30 @@ module mvu_loop
     end
   end
 
+`ifndef SYNTHESIS
+`ifndef MVU_NO_ASSERTIONS
+  // Check only after the core reset has been seen at an edge, because the reset synchronizer
+  // holds whatever value the simulator gave it until the first edge
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // The shared cell multiplier takes one pair a cycle, and pair 1 of a unit right after its pair 0,
   // because i is held for one cycle only and the forget part must stay until the cell sum
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(forget_valid && stage_valid[6]))
+  assert property (@(posedge core_clk) disable iff (!rst_n || !checks_on) !(forget_valid && stage_valid[6]))
     else $error("the cell multiplier took two pairs in one cycle");
 
-  assert property (@(posedge core_clk) disable iff (!rst_n) stage_valid[6] |-> $past(forget_valid))
+  assert property (@(posedge core_clk) disable iff (!rst_n || !checks_on) stage_valid[6] |-> $past(forget_valid))
     else $error("pair 1 of unit %0d reached the cell multiplier without its pair 0", stage_tag[6].word);
 
   // The cell memory's outcome for a read and a write of one word in one cycle is not defined
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !checks_on)
                    !(cell_read_enable && cell_write_enable && cell_read_address == cell_write_address))
     else $error("cell memory word %0d read and written in one cycle", cell_read_address);
+
+`endif
+`endif
 
 endmodule

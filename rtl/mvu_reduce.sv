@@ -308,24 +308,37 @@ module mvu_reduce
     end
   end
 
+`ifndef SYNTHESIS
+`ifndef MVU_NO_ASSERTIONS
+  // Check only after the core reset has been seen at an edge, because the reset synchronizer
+  // holds whatever value the simulator gave it until the first edge
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // A row-split pass's sums replace the capture registers no earlier than the edge that takes the
   // last pair of the pass before. Passes begin at least 2R cycles apart, and a burst takes 2R pairs.
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !checks_on)
                    (|tile_psum_valid && !col_split && burst_active) |-> current_pair == ROW_LAST_PAIR)
     else $error("capture registers replaced before pair %0d of their pass was handed out", current_pair);
 
   // The next pass's first partial sum replaces column_sum no earlier than the burst's third pair
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !checks_on)
                    (column_valid && column_first && burst_active) |-> current_pair >= COLUMN_KEEP_PAIR)
     else $error("column sums replaced before pair %0d of their pass was handed out", current_pair);
 
   // A step starts only once the last burst of the step before has walked its pairs. Its last
   // result leaves the loop 2R - 2 cycles after its last pair at the earliest.
-  assert property (@(posedge core_clk) disable iff (!rst_n) (step_start && burst_active) |-> current_pair == last_pair)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !checks_on) (step_start && burst_active) |-> current_pair == last_pair)
     else $error("step started while pair %0d of the last burst was still to come", current_pair);
 
   // Column-split tiles return their sums one at a time
-  assert property (@(posedge core_clk) disable iff (!rst_n) col_split |-> $onehot0(tile_psum_valid))
+  assert property (@(posedge core_clk) disable iff (!rst_n || !checks_on) col_split |-> $onehot0(tile_psum_valid))
     else $error("two column-split partial sums arrived in one cycle");
+
+`endif
+`endif
 
 endmodule

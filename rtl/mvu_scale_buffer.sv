@@ -100,8 +100,21 @@ module mvu_scale_buffer (
     pair_scales <= words[head_pointer];
   end
 
+`ifndef SYNTHESIS
+`ifndef MVU_NO_ASSERTIONS
+  // Check only after the core reset has been seen at an edge, because the reset synchronizer
+  // holds whatever value the simulator gave it until the first edge
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // A pair takes only a word that is already in the buffer, issued two or more cycles before
-  assert property (@(posedge core_clk) disable iff (!rst_n) consume |-> words_reserved > 3'(returning))
+  assert property (@(posedge core_clk) disable iff (!rst_n || !checks_on) consume |-> words_reserved > 3'(returning))
     else $error("scale word taken before it returned from the memory");
+
+`endif
+`endif
 
 endmodule

@@ -25,7 +25,8 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 echo "compiling ${#sources[@]} files from $rtl_dir with Icarus"
-if ! iverilog -g2012 -o "$work/fourstate.vvp" -s fourstate_tb "${sources[@]}" > "$work/compile.log" 2>&1; then
+# Leave out the concurrent assertions, which Icarus does not parse
+if ! iverilog -g2012 -DMVU_NO_ASSERTIONS -o "$work/fourstate.vvp" -s fourstate_tb "${sources[@]}" > "$work/compile.log" 2>&1; then
   grep -v "sorry: constant selects" "$work/compile.log"
   echo "FOURSTATE FAIL: compile error"
   exit 1
