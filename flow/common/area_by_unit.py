@@ -47,7 +47,7 @@ PORT_UNITS = [
 # Cells that the flow added, kept in rows of their own
 ADDED = [
     ("Port buffers", r"(input|output)(\d+|_\w+)$"),
-    ("Clock tree", r"(clkbuf_|clkload\d|clock_(?!pad_))"),
+    ("Clock tree", r"(clkbuf_|clkload\d|clock_(?!pad_)|eco_clock_split)"),
     ("Clock balance pads", r"clock_pad_\d+$"),
     ("Hold buffers", r"hold\d+$"),
     ("Other repair buffers", r"(place|wire|load_slew|rebuffer|split)\d+$"),
