@@ -41,9 +41,9 @@ four-state reset simulation, flat timing, the scan shift simulation and the
 floorplan check) ran in the same ``make signoff`` run. They passed again, with
 sign-off's bench and gate-level simulation checks, in the ``make signoff``
 run of route_r9_top from an empty build/ (commit be27e83). DR-31 to DR-35
-are covered on the RTL alone so far. All twelve bench runs, coverage and
-mutants passed in ``signoff run --only lock,design,bench,coverage,mutants``,
-and no netlist of the half-rate loop pipeline has been through sign-off yet.
+are covered by all twelve bench runs, coverage and mutants on the RTL, and
+by the bench on the synthesized and routed netlists of both levels in the
+``make signoff`` run of route_r10_top from an empty build/ (release 1.2).
 
 .. list-table::
    :header-rows: 1

@@ -14,51 +14,47 @@ route_r9_top, the top routed on the tiles of run route_r5, and from the LEF
 and Liberty views written from its database. The tile was built again for
 that run with the same sign-off figures as route_r5, so the figures of the
 tile alone still name route_r5. The outline, pin, power grid and bump tables
-were read from run route_r10_top (release 1.2) with
-scripts/integration_tables.py. Each figure stands in a table that names its
-run. Limits and budgets come from the specification and do not change with
-a run.
+were read on route_r7_top (release 1.0); the floorplan scripts that place
+them did not change for route_r9_top, whose floorplan check passed. Each
+figure stands in a table that names its run. Limits and budgets come from
+the specification and do not change with a run.
 
 Outline and placement
 ---------------------
 
-The outline of release 1.2 was fixed when RTL freeze was declared again for
-that release, and it holds for route_r10_top. Release 1.1 (route_r9_top) had
-an outline of 397.764 x 251.640 um, so the engine is now 17.658 um narrower.
-Coordinates are in um from the engine's lower left corner.
+The outline was fixed at RTL freeze and is the same in every run since
+place_r5. Coordinates are in um from the engine's lower left corner.
 
-.. list-table:: Outline (database of run route_r10_top)
+.. list-table:: Outline (database of run route_r7_top)
    :header-rows: 1
    :widths: 25 75
 
    * - Item
      - Value
    * - Die
-     - 380.106 x 251.640 um (1.51 to 1)
+     - 397.764 x 251.640 um (1.58 to 1)
    * - Core
-     - x 4.536 to 375.570, y 2.160 to 249.480
+     - x 4.536 to 393.228, y 2.160 to 249.480
    * - Tiles
      - 160.272 x 119.340 um each, with u_tile_0 (R0) at (4.536, 2.160),
-       u_tile_1 (MX) at (4.536, 130.140), u_tile_2 (MY) at (215.298, 2.160)
-       and u_tile_3 (R180) at (215.298, 130.140)
+       u_tile_1 (MX) at (4.536, 130.140), u_tile_2 (MY) at (232.956, 2.160)
+       and u_tile_3 (R180) at (232.956, 130.140)
    * - Spine
-     - x 164.808 to 215.298 (50.490 um)
+     - x 164.808 to 232.956 (68.148 um)
    * - Mid channel
      - y 121.500 to 130.140 (8.640 um)
 
 The engine routes its signals on M1 to M7, and M8 and M9 carry its power
 grid. Route none of your own wires over it. The LEF blocks every layer from
 M1 to M9 over the core and the west, south and north margins, but its
-obstruction ends at the east edge of the core, x = 375.570 um, 4.536 um
-short of the outline. The last VSS strap on M9 ends just inside it, at
-x = 375.436 um. Block the strip east of the core in your own floorplan as
+obstruction ends at x = 393.436 um, the east edge of the last VSS strap on
+M9, 4.328 um short of the outline. Block that strip in your own floorplan as
 well.
 
 The chip's clock spine reaches the engine only at its southwest corner, and
 the slot is shared with the neighbouring engine. Place the engine so that
 core_clk lands on the slot. If you mirror the neighbour (MY), its clock pin
-comes to its southeast corner at x = 372.538 to 372.666 um, 7.504 um from
-its east edge.
+comes to its southeast corner, 7.504 um from its east edge.
 
 Pins
 ----
@@ -69,7 +65,7 @@ Every signal pin but core_clk is a small rectangle at the die edge, of
 0.128 um on M6 and M7. The bits of a bus are not in bit order along the
 edge, so take each bit's position from the LEF. Positions below are the centres of the pin shapes.
 
-.. list-table:: Signal pins (database and LEF of run route_r10_top)
+.. list-table:: Signal pins (database and LEF of run route_r7_top)
    :header-rows: 1
    :widths: 22 7 7 12 16 36
 
@@ -89,128 +85,128 @@ edge, so take each bit's position from the LEF. Positions below are the centres 
      - in
      - 1
      - south
-     - M7
-     - x 197.776
+     - M5
+     - x 191.724
    * - in_data[127:0]
      - in
      - 128
      - south
-     - M5 (67), M7 (61)
-     - x 168.588 to 211.404
+     - M5 (84), M7 (44)
+     - x 168.588 to 201.872
    * - in_last
      - in
      - 1
      - south
-     - M7
-     - x 198.800
+     - M5
+     - x 188.460
    * - in_ready
      - out
      - 1
      - south
      - M5
-     - x 197.004
+     - x 192.012
    * - out_valid
      - out
      - 1
      - south
-     - M7
-     - x 182.672
+     - M5
+     - x 195.756
    * - out_data[63:0]
      - out
      - 64
      - south
-     - M5 (47), M7 (17)
-     - x 180.880 to 211.788
+     - M5 (33), M7 (31)
+     - x 189.420 to 222.864
    * - out_last
      - out
      - 1
      - south
-     - M5
-     - x 190.476
+     - M7
+     - x 204.048
    * - out_ready
      - in
      - 1
      - south
-     - M7
-     - x 182.544
+     - M5
+     - x 195.372
    * - core_rst_n
      - in
      - 1
      - south
-     - M5
-     - x 188.556
+     - M7
+     - x 201.488
    * - reg_clk
      - in
      - 1
      - west
-     - M4
-     - y 128.172
+     - M6
+     - y 128.912
    * - reg_rst_n
      - in
      - 1
      - west
      - M6
-     - y 127.120
+     - y 124.688
    * - reg_req
      - in
      - 1
      - west
      - M6
-     - y 126.992
+     - y 121.616
    * - reg_write
      - in
      - 1
      - west
-     - M6
-     - y 127.376
+     - M4
+     - y 122.508
    * - reg_addr[9:0]
      - in
      - 10
      - west
      - M6
-     - y 121.616 to 125.840
+     - y 122.768 to 127.632
    * - reg_wdata[31:0]
      - in
      - 32
      - west
-     - M4 (31), M6 (1)
-     - y 125.964 to 130.092
+     - M6 (21), M4 (11)
+     - y 121.548 to 128.784
    * - reg_ack
      - out
      - 1
      - west
      - M6
-     - y 127.504
+     - y 129.552
    * - reg_rdata[31:0]
      - out
      - 32
      - west
      - M6
-     - y 122.256 to 126.864
+     - y 121.872 to 130.064
    * - scan_en
      - in
      - 1
      - north
      - M5
-     - x 211.980
+     - x 229.836
    * - scan_mode
      - in
      - 1
      - north
      - M5
-     - x 211.116
+     - x 228.972
    * - scan_in[39:0]
      - in
      - 40
      - north
      - M5
-     - x 164.844 to 215.148
+     - x 164.844 to 232.620
    * - scan_out[39:0]
      - out
      - 40
      - north
-     - M5
-     - x 165.420 to 215.244
+     - M5 (38), M7 (2)
+     - x 166.284 to 232.908
 
 The 199 stream and reset pins lie within the spine on the south edge, the 79
 register port pins within the mid channel on the west edge, and the 82 scan
@@ -363,10 +359,8 @@ that your capture path from the pin gets 555 ps less your setup time and
 skew. Every output comes from a register, gated only by the reset
 synchronizer, and apart from the reset pins, which force the outputs low at
 once, no path runs from an input pin to an output pin. The constraints hold
-scan_mode constant in each mode (0 in func, 1 in shift), and scan_en at 0 in
-func. In shift, scan_en is timed from the pin against both clocks with the
-4.0 ns budget of the shift inputs. Treat both as static while the chains
-shift.
+scan_en and scan_mode constant in each mode (0 in func, 1 in shift), so no
+path from them is timed. Treat them as static.
 
 .. list-table:: Worst port slack in func mode
    :header-rows: 1
@@ -454,9 +448,9 @@ Power
 
 The engine has one supply, VDD, and its ground, VSS. Its supply pins are the
 M9 straps, where the flip-chip bumps land. The table gives the top's grid
-as it was routed in route_r10_top, which is the grid that the flow draws.
+as it was routed in route_r7_top, which is the grid that the flow draws.
 
-.. list-table:: Top's power grid (database of run route_r10_top)
+.. list-table:: Top's power grid (database of run route_r7_top)
    :header-rows: 1
    :widths: 20 80
 
@@ -476,8 +470,8 @@ as it was routed in route_r10_top, which is the grid that the flow draws.
        every 6.0 um, 41 straps of each net
    * - M9 (supply pins)
      - vertical straps of 1.8 um, 1.2 um apart, one pair every 6.0 um, with
-       VSS centres at x = 8.536 + 6.0 k um (k = 0 to 61) and VDD centres at
-       x = 11.536 + 6.0 k um (k = 0 to 60), from y = 2.151 um to 249.489 um
+       VSS centres at x = 8.536 + 6.0 k um (k = 0 to 64) and VDD centres at
+       x = 11.536 + 6.0 k um (k = 0 to 63), from y = 2.151 um to 249.489 um
        (VSS) and 250.060 um (VDD)
    * - Memory grid
      - over each of the top's four memories, straps of M5 (0.12 um, 1.08-um
@@ -491,7 +485,7 @@ The engine is fed from bumps on a 35-um checkerboard with 16-um pads, VDD and
 VSS alternating. Each bump is given to sign-off as a patch of points on the
 M9 straps of its net under the pad (flow/mvu_top/bumps.toml).
 
-.. list-table:: Bump sites (bump file read by the sign-off run of route_r10_top)
+.. list-table:: Bump sites (bump file read by the sign-off run of route_r7_top)
    :header-rows: 1
    :widths: 35 65
 
@@ -500,7 +494,7 @@ M9 straps of its net under the pad (flow/mvu_top/bumps.toml).
    * - Pattern
      - 11 columns by 7 rows, 35-um pitch, centred on the die
    * - First site (VDD)
-     - (15.053, 20.820) um. Counting columns and rows from 0 at this site, a
+     - (23.882, 20.820) um. Counting columns and rows from 0 at this site, a
        site is VDD where the two numbers add to an even number.
    * - Sites
      - 39 VDD and 38 VSS

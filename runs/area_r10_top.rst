@@ -162,9 +162,8 @@ the smaller loop, the floorplan generator now sizes the spine for 55%
 (TARGET_DENSITY 0.55): a spine of 50.490 um and an outline of
 380.106 x 251.640 um (95,649.87 um2, 1.51 to 1), against 397.764 x
 251.640 um (100,093 um2). Mid channel, tile orientations, pin edges and
-memory places are unchanged. Global routing of the release top
-(route_r10_top) ended with no overflow at 22.46% of the resources, with M2
-at 34.8% and M3 at 34.0%. The placement density in 3-um bins over the
+memory places are unchanged. Global routing of run route_r10_top ended with
+no overflow at 22.73% of the resources, with M2 at 34.5% and M3 at 34.2%. The placement density in 3-um bins over the
 centre (x 160 to 220 um, y 90 to 162 um, flow/common/area_picture.tcl on
 5_1_grt.odb) lies between 40% and 80% in most bins, with scattered bins
 above 80%:
@@ -173,7 +172,8 @@ above 80%:
    :width: 45%
 
 A narrower spine was not tried in this job. The 55% spine meets the
-96,000 um2 goal and routed in 7 min 39 s with no violation left. How much
+96,000 um2 goal, and route_r10_top's detailed routing took 8 min 49 s with
+no violation left. How much
 narrower the spine could be was not measured.
 
 Clock gate copies
@@ -223,13 +223,17 @@ hold at 12 ps so that sign-off and flat timing keep +10 ps.
 =====================  ==============  ==============
 Path class             route_r9_top    route_r10_top
 =====================  ==============  ==============
-scan link              3,761           553
-to a tile pin          16              10
-from a tile pin        1               4
-from or to a top port  577             455
-inside the spine       777             717
-Total                  5,132           1,739
+scan link              3,761           547
+to a tile pin          16              11
+from a tile pin        1               0
+from or to a top port  577             535
+inside the spine       777             559
+Total                  5,132           1,652
 =====================  ==============  ==============
+
+The counts are those of area_by_unit.py on each run's routed top after its
+ECO stage. route_r10_top's own cells come to 42,061 and 5,854.02 um2, with
+the loop pipeline at 3,143.91 um2 (54%) against about 4,525 um2 (60%).
 
 The port buffers are nearly all on in_data into the input interface, whose
 minimum input delay of 0 counts from the mean clock arrival (specification,
@@ -256,3 +260,37 @@ violation:
 
     [INFO FLW-9423] eco: no slew, capacitance or fanout violation, repair_design skipped
     [INFO FLW-9412] eco: detailed routing left no violation
+
+First sign-off of the smaller top
+---------------------------------
+
+``make signoff`` on the top of commit 7c785f1 (the ECO run above, in a build
+of its own, not from an empty build/) failed three checks:
+
+- The tile's gate-level runs (sign-off's gatesim, the tile's netlists with
+  the top's RTL) stopped at 1 ns in every case on the loop's new assertion
+  that column-split sums arrive one at a time::
+
+      %Error: mvu_reduce.sv:329: Assertion failed in mvu_tb.dut.u_loop.u_reduce: two column-split partial sums arrived in one cycle
+
+  At the first edge the core reset synchronizer still holds the value that
+  the simulator gave it, so the assertions ran before any reset. They are
+  now checked only once the reset has been seen (commit 154d65b), and the
+  tile's gatesim passed, 22 of 22.
+- The four-state reset simulation did not compile, because Icarus does not
+  parse concurrent assertions. tests/fourstate.sh now defines
+  MVU_NO_ASSERTIONS, which leaves them out (commit 154d65b).
+- The top's IR drop read 2.54% on VDD and 2.74% on VSS, both at the
+  mirrored tiles u_tile_2 and u_tile_3 (295.434 um), against 1.92% and
+  1.84% in route_r9_top. The analysis draws each tile's current near one
+  point of its M6 pins. The tiles' own position is mirrored about the die
+  centre, but the top's M7 straps at a 10.8-um pitch are not, and on the
+  narrower outline the mirrored tiles' point lay 4 um from the nearest M7
+  pair, against 0.4 um for u_tile_0 and u_tile_1, whose drop read 1.74%.
+  The flow's own estimate (flow/mvu_top/ir_check.tcl) reproduced both
+  figures exactly on the placed top with its grid drawn again, and gave
+  1.45% and 1.14% with the M7 straps every 5.4 um, which the grid now has
+  (commit 1731a6d). Sign-off of route_r10_top read the same 1.45% and 1.14%.
+
+Setup (+36.2 ps) and hold (+12.6 ps) passed in that run. The top was built
+again for the changes above, as route_r10_top.

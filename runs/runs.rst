@@ -378,6 +378,66 @@ router's count. A dash means that the stage was not reached.
      - --
      - 0 (drc on 208 windows)
      - SIGNOFF PASS (29), release PASS (30); tile SIGNOFF PASS (28), release PASS (29); 12 of 12 own checks; flat setup +19.4 ps, hold +6.6 ps, skew 85.6 ps
+   * - area_r10_top, gate span 60 um
+     - f048a0c
+     - mvu_top
+     - global route
+     - 0 (+26.2)
+     - 0
+     - +15.0
+     - 0
+     - --
+     - 43,465 own cells, 6,018.67 um2; 2,411 hold buffers; skew 83.2 ps (flow)
+   * - area_r10_top, gate span 100 um
+     - 671feef
+     - mvu_top
+     - global route
+     - 0 (+29.3)
+     - 0
+     - +14.8
+     - 0
+     - --
+     - 42,206 own cells, 5,871.29 um2; 1,738 hold buffers; skew 83.1 ps (flow); kept
+   * - area_r10_top, first ECO
+     - 4d9ebd4
+     - mvu_top
+     - ECO stage
+     - 0 (+36.2)
+     - 0
+     - +12.6
+     - --
+     - 9 after 30 iterations
+     - 3 long-wire buffers for slew margin left shorts on M3; failed
+   * - area_r10_top, ECO rip-up
+     - e4b073e
+     - mvu_top
+     - ECO stage
+     - 0 (+36.2)
+     - 0
+     - +12.6
+     - --
+     - 9 after three rounds
+     - the same 9 violations; failed
+   * - area_r10_top, ECO without margin buffers
+     - 7c785f1
+     - mvu_top
+     - ECO stage
+     - 0 (+36.2)
+     - 0
+     - +12.6
+     - --
+     - 0
+     - 2 nets routed again; sign-off then failed tile gatesim, fourstate and top IR (2.74%)
+   * - route_r10_top
+     - c596ca7 (make signoff from an empty build/, 1 h 31 min 35 s)
+     - mvu_top
+     - sign-off
+     - 0 (+36.3)
+     - 0
+     - +11.2
+     - 0 (22.73%)
+     - 0 after 7 passes, 8 min 49 s; drc on 203 windows
+     - SIGNOFF PASS at both levels; 11 of 12 own checks; flat setup +13.9 ps, hold +11.2 ps, skew 102.5 ps (fails); 42,061 own cells, 5,854.02 um2, die 95,650 um2
 
 Records:
 
@@ -412,3 +472,9 @@ Records:
 - route_r9_top.rst: one make signoff from an empty build/ (both levels
   SIGNOFF PASS, every own check passing) on the re-timed tile views, its
   release run and the top views' clock tree path arcs.
+- area_r10_top.rst: the area of the top by unit and its hold buffers by
+  path class, the half-rate loop pipeline, the spine at 55%, the clock gate
+  copies, the ECO routing fix and the first sign-off of the smaller top.
+- route_r10_top.rst: the release 1.2 candidate from an empty build/, both
+  levels SIGNOFF PASS, flat skew 102.5 ps, scan_en in shift mode, ports and
+  the views against flat timing.

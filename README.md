@@ -8,122 +8,119 @@ passes of one 64-bit broadcast vector, with a loop pipeline at the top
 (mvu_top) that dequantizes, applies piecewise-linear sigmoid and tanh,
 updates the LSTM cell and writes h back for the next step.
 
-![Routed engine, top with its four tiles, M2 and M4](runs/route_r9_top_gds.png)
+![Floorplan of the routed engine, run route_r10_top](runs/route_r10_top_floorplan.png)
 
-The picture is the GDS of run route_r9_top, the top with its four tiles
-merged (397.8 x 251.6 um, M2 and M4 drawn, flow/common/gds_picture.py):
-four tiles (R0, MX, MY and R180) with their ten weight memories each,
-around the spine that holds the top's logic and four memories. Streams are
+The picture is the routed top of run route_r10_top, the release 1.2
+candidate (380.1 x 251.6 um, make top-picture): four tiles (R0, MX, MY and
+R180) with their ten weight memories each, around the 50.5-um spine that
+holds the top's logic and four memories, and the mid channel. Streams are
 on the south edge, the register port on the west edge at the mid channel,
 scan on the north edge and the clock pin at the southwest corner. The
 routed tile alone is in runs/route_r5_tile.png.
 
 ## Targets
 
-Figures from sign-off are marked so; the others are the flow's own reports
-or the project's checks. Both levels come from one `SIGNOFF_RECORD=1 make
-signoff` run from an empty build/ at commit be27e83 (flow of commit
-3cfeb13): the tile is run route_r5, rebuilt with the same sign-off figures,
-and the top is run route_r9_top, the first top built on the re-timed tile
-views (runs/route_r9_top.rst). The tile's sign-off figures came out as
-route_r5's; rows that name place_r5 or a bench commit were not measured
-again.
+Release 1.1 is the release: commit 840359b, runs route_r5 and route_r9_top,
+built and signed off by one `SIGNOFF_RECORD=1 make signoff` from an empty
+build/ at commit be27e83 (runs/route_r9_top.rst). The 1.2 column is run
+route_r10_top, one `SIGNOFF_RECORD=1 make signoff` from an empty build/ at
+commit c596ca7, which gave SIGNOFF PASS at both levels but failed the flat
+clock tree check (runs/route_r10_top.rst), so 1.2 is not released. Figures
+from sign-off are marked so; the others are the flow's own reports or the
+project's checks. Rows that name place_r5 or a bench commit were not
+measured again.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.1 (route_r9_top) | 1.2 candidate (route_r10_top) |
 |---|---|---|---|
-| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps (sign-off); top setup +40.1 ps, hold +6.6 ps (sign-off); top with its tiles, flat: setup +19.4 ps, hold +6.6 ps | route_r5, route_r9_top |
-| Hold margin at FF, top and flat | >= +5 ps (closure) | top +6.6 ps; flat +6.6 ps, both modes | route_r9_top |
-| LSTM step, 64 units, 64-element input | <= 300 cycles | 237 | bench workload, commit 871ef18 |
-| Recurrent loop | <= 30 cycles | 23 (24 when a step's last unit is fifth in its pass) | bench workload |
-| SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT); top 0 (45,572 RVT, 11,506 LVT), both routed | route_r5, route_r9_top |
-| Tile utilization | 52% | 51.9% placed, 53.2% routed | place_r5, route_r5 |
-| Channels between tiles | <= 10 um | mid channel 8.6 um | place_r5 |
-| Outline | about 3:2; die area at most 100,100 um2 (top), 19,130 um2 (tile) | 1.58 (397.764 x 251.640 um, 100,093 um2); tile 19,127 um2 (sign-off goals pass) | route_r5, route_r9_top |
-| Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation of the routed databases | route_r5, route_r9_top |
-| Insertion delay, skew | <= 595 ps, <= 100 ps | 533.4 ps and 85.6 ps over all 16,016 core_clk sinks, tiles included (flat) | route_r9_top |
-| Clock slew at TT | 60 ps | 48.4 ps at worst (sign-off's clocks check and the flow's report) | route_r9_top |
-| Slew at SS | 320 ps | 278.8 ps at worst, no pin over (sign-off) | route_r9_top |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top 1.92% VDD, 1.84% VSS with the tiles at 60.7 mW each (sign-off) | route_r5, route_r9_top |
-| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 8 min 21 s on 13 threads, 0 violations after 7 passes; passes of 2:39, 2:39, 2:07 and 0:39, the other three under 10 s | route_r9_top |
-| make signoff from an empty build/ | <= 6 h on 15 cores | 1 h 26 min 43 s in one run, SIGNOFF PASS at both levels and 12 of 12 own checks (commit be27e83) | route_r9_top |
-| Tile cells | about 25,000 | 19,025 logic cells routed (20,314 placed with scan) | route_r5, place_r5 |
-| Top's own cells | about 18,000 | 57,078 routed | route_r9_top |
-| Total cells, memories | about 118,000, 36 | 130,922 placed, 44 | place_r5 |
+| core_clk period, SS, 5% OCV | 1.111 ns | tile setup +57.3 ps, hold +10.3 ps; top setup +40.1 ps, hold +6.6 ps (sign-off); flat setup +19.4 ps, hold +6.6 ps | tile as 1.1; top setup +36.3 ps, hold +11.2 ps (sign-off); flat setup +13.9 ps, hold +11.2 ps |
+| Hold at FF, top and flat | >= +5 ps (closure); +10 ps asked for 1.2 | +6.6 ps, both modes | +11.2 ps, both modes |
+| LSTM step, 64 units, 64-element input | <= 300 cycles | 237 (bench workload, commit 871ef18) | 241 (bench workload); 256 at H = 65 (loop_edges) |
+| Recurrent loop | <= 30 cycles | 23 (24 when a step's last unit is fifth in its pass) | 27 (workload); 29 with five units in the last pass (loop_edges) |
+| SLVT instances | 0 at every level | tile 0 (16,483 RVT, 5,793 LVT); top 0 (45,572 RVT, 11,506 LVT) | tile as 1.1; top 0 (32,641 RVT, 9,420 LVT) |
+| Tile utilization | 52% | 51.9% placed, 53.2% routed (place_r5, route_r5) | tile as 1.1 |
+| Channels between tiles | <= 10 um | mid channel 8.6 um | mid channel 8.6 um |
+| Outline | about 3:2; die area at most 100,100 um2 (top), 19,130 um2 (tile); 96,000 um2 asked for 1.2 | 1.58 (397.764 x 251.640 um, 100,093 um2); tile 19,127 um2 | 1.51 (380.106 x 251.640 um, 95,650 um2); tile as 1.1 |
+| Scan chains | 8 a tile, 8 at the top | tile 8, top 40 flushed by the shift simulation of the routed databases | the same |
+| Insertion delay, skew (flat, every core_clk sink) | <= 595 ps, <= 100 ps | 533.4 ps, 85.6 ps over 16,016 sinks | 500.9 ps, **102.5 ps** over 15,162 sinks (fails) |
+| Clock slew at TT | 60 ps | 48.4 ps (sign-off) | 38.5 ps (sign-off) |
+| Slew at SS | 320 ps | 278.8 ps, no pin over (sign-off) | 312.0 ps, no pin over (sign-off) |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.41%; top 1.92% VDD, 1.84% VSS (sign-off) | tile as 1.1; top 1.45% VDD, 1.14% VSS (sign-off) |
+| Power, workload at TT | reported | engine 271.73 mW, top's own logic about 7.25 mW | engine 271.69 mW, top's own logic 7.32 mW |
+| Detailed routing of the top | <= 2 h, no tail over 20 min on one worker | 8 min 21 s on 13 threads, 7 passes, no pass over 2:39 | 8 min 49 s on 13 threads, 7 passes, no pass over 3:04 |
+| make signoff from an empty build/ | <= 6 h on 15 cores | 1 h 26 min 43 s, SIGNOFF PASS at both levels, 12 of 12 own checks | 1 h 31 min 35 s, SIGNOFF PASS at both levels, 11 of 12 own checks |
+| Tile cells | about 25,000 | 19,025 logic cells routed (20,314 placed with scan) | tile as 1.1 |
+| Top's own cells, routed | about 18,000; 1.2: at most 45,000 cells and 6,000 um2 | 57,078, 7,545.72 um2 | 42,061, 5,854.02 um2 |
+| Total cells, memories | about 118,000, 36 | 130,922 placed, 44 (place_r5) | 119,982 placed, 44 |
 
 TILE_ROWS was set to 5 by the sizing rule: the trial at 4 placed 16,283
 cells a tile, and 5 comes nearer the 25,000 estimate (runs/trial_r4.rst).
 The counts are still off the estimates: the tile is below, and the top's own
-logic, mostly the loop pipeline's multipliers and table multiplexers, is
-about three times its estimate (hold and clock buffers included). No
+logic is still more than twice its estimate after the loop pipeline was
+rebuilt at the rate of its passes (hold and clock buffers included). No
 function was cut or added to meet an estimate.
 
 ## Status
 
-Both levels are signed off by one run from an empty build/:
-`SIGNOFF_RECORD=1 make signoff` at commit be27e83 built the tile and the
-top, gave SIGNOFF PASS for mvu_tile (28 checks) and mvu_top (29 checks),
-and every own check passed (12 of 12 steps), in 1 h 26 min 43 s on 15
-cores; runs/signoff.csv holds that run's figures. `SIGNOFF_RELEASE=1 make
-signoff` at commit 840359b then passed the release bars (`signoff run
---release`, which also compares the figures with runs/signoff.csv):
-mvu_tile with 29 checks and mvu_top with 30. This is release 1.1, commit
-840359b, runs route_r5 and route_r9_top (runs/route_r9_top.rst);
-`make handoff RUN=route_r9_top` wrote the 62 views of both levels with
-their manifest into build/handoff. Release 1.0 was commit 7b2acbf (run
-route_r7_top), built before the block views' clock-to-output tables were
-timed again at each output load (runs/views_r7_top.rst).
+Release 1.1 (commit 840359b) stays the release. Both levels of 1.1 were
+signed off by one run from an empty build/: `SIGNOFF_RECORD=1 make signoff`
+at commit be27e83 gave SIGNOFF PASS for mvu_tile (28 checks) and mvu_top
+(29 checks) with 12 of 12 own checks, and `SIGNOFF_RELEASE=1 make signoff`
+at 840359b passed the release bars (tile 29 checks, top 30); `make handoff
+RUN=route_r9_top` wrote its 62 views. Release 1.0 was commit 7b2acbf (run
+route_r7_top).
 
-Closed:
+Open in release 1.1, as it was released (runs/route_r9_top.rst):
 
-- The tile passes `signoff run signoff/mvu_tile.toml` (SIGNOFF PASS, run
-  route_r5 rebuilt from an empty build/), also with `--release`.
-- The top passes `signoff run signoff/mvu_top.toml` (SIGNOFF PASS, 29
-  checks, run route_r9_top after its ECO stage), also with `--release`
-  (30 checks): slack, electrical, clocks, ir, drc, lvs, levels and the
-  die-area goals included.
-- Flat timing of the top with its four tiles: setup +19.4 ps and hold
-  +6.6 ps at worst over both modes and corners, insertion 533.4 ps and skew
-  85.6 ps over all 16,016 core_clk sinks.
-- The scan shift simulation of all 40 chains of the top and the tile's 8,
-  the Vt report (no SLVT cell), the floorplan check, the four-state reset
-  simulation and each check's self-test pass (build/owncheck).
-- Detailed routing of the top: 8 min 21 s on 13 threads, no pass over
-  2 min 39 s (route_r6_top took 3 h 42 min).
-- The whole build from an empty build/ in one run: 1 h 26 min 43 s against
-  the 6-hour target. The machine was replaced between route_r7_top and this
-  run, and each stage ran about three times faster than before; the earlier
-  machine's processor was not recorded (runs/route_r9_top.rst).
-- The top's Liberty views carry clock tree path arcs timed over every sink,
-  the tiles' own insertion included (SS core_clk rising 384.6 to 480.0 ps);
-  write_timing_model's arcs, whose max lay below their min, are replaced
-  (flow/mvu_top/abstract.tcl).
+- Hold at FF is +6.6 ps at the top and flat, on u_loop.last_row_mask[3] to
+  u_loop.g_stage[1].tag[3], whose capture clock passes the 75.1-ps leaf
+  clkbuf_leaf_45 of a dequantizer's gated clock. It meets the +5 ps
+  closure margin.
+- Its shift mode held scan_en by case analysis, so the scan enable net was
+  not timed. Timed from its pin in the 1.2 candidate, 37 scan enable pins
+  of one dequantizer had missed hold by up to 23.7 ps at FF in route_r9_top.
+- Its integration notes' outline, pin, grid and bump tables were read on
+  route_r7_top, and its views were compared with flat timing only on
+  route_r7_top's fast view in func mode.
 
-Open:
+The smaller top of release 1.2 (runs/area_r10_top.rst) is built on main:
+the loop pipeline takes one pair of rows a cycle with its arithmetic shared
+in time, the spine is sized for 55% (50.49 um), clock gates whose registers
+lie over 100 um apart get a copy, hold is repaired by path class, and the
+top's M7 straps stand every 5.4 um. Its run from an empty build/ at commit
+c596ca7, route_r10_top, meets every target of the job but one:
 
-- Hold at FF is +6.6 ps at the top and flat (route_r7_top: +11.6 ps), on a
-  path inside the loop pipeline (u_loop.last_row_mask[3] to
-  u_loop.g_stage[1].tag[3]). It meets the +5 ps closure margin with 1.6 ps
-  to spare. Its capture clock comes through the leaf buffer
-  clkbuf_leaf_45 of u_loop.g_row[0].u_dequant.product_clk, whose stage
-  reads 75.1 ps in sign-off's FF report (the tree's other stages below the
-  taps 15 to 25 ps), on a net from a driver that carries 48.1 fF; four hold buffers on
-  the data path make up for it. The flow read +20.0 ps at global route;
-  how much of the loss after it is on that net was not measured.
-- Flat timing reads input setup about 21 ps worse than sign-off, because
-  it counts the port budgets from the mean clock arrival over the tiles'
-  registers too; the ECO stage keeps 30 ps in the top's own timing to
-  cover it (specification, "Port budgets").
-- The tile's fast view and flat timing were compared path by path on the
-  paths out of a tile only on route_r7_top (runs/views_r7_top.rst), where
-  two endpoints read 1.2 and 1.5 ps better through the view than flat; the
-  slow and typical views and the shift mode were not compared path by path.
-- sign-off's drc check runs the deck on 208 of the top's 1,040 windows, as
+- Closed for 1.2: SIGNOFF PASS at both levels (tile 28 checks, top 29),
+  top's own cells 42,061 and 5,854.02 um2, die 95,650 um2 at 1.51:1, hold
+  +11.2 ps at sign-off and flat in both modes, setup +36.3 ps at sign-off
+  and +13.9 ps flat, insertion 500.9 ps, IR 1.45% and 1.14%, the scan shift
+  of the top's 40 chains and the tile's 8, the Vt report, the floorplan check, the four-state
+  reset simulation and every self-test. runs/signoff.csv holds that run's
+  figures.
+- Open: flat timing's clock tree check reads 102.5 ps of skew over every
+  core_clk sink at SS (limit 100 ps), between the sequencer's earliest
+  registers (398.4 ps) and the latest sink in u_tile_1 (500.9 ps). The
+  flow's own clock report adds each tile's insertion from its view without
+  the 5% late derate and reads 87.3 ps, so the top's tree was balanced 15 ps
+  short. It is listed in signoff/pending. Release 1.2, its
+  `SIGNOFF_RELEASE=1 make signoff`, `make handoff` and the integration
+  notes' tables read from its run wait for that fix and a new run from an
+  empty build/.
+
+Seen and left open in 1.2 (runs/route_r10_top.rst):
+
+- The worst slew at SS is 312 ps against the 320-ps limit. The ECO stage
+  now repairs slew only where a limit is missed, because its 10% margin put
+  long-wire buffers in the centre that routing could not finish.
+- The spine was sized for 55% without a narrower trial, so how much
+  narrower it could be is not known.
+- sign-off's drc check ran the deck on 203 of the top's 1,014 windows, as
   the command draws them.
 
-RTL freeze is declared at commit f4e909a, the last commit that changed
-rtl/. None of the misses calls for an RTL change. The outline is fixed at
-397.764 x 251.640 um (1.58 to 1): four tiles of 160.272 x 119.340 um, a
-spine of 68.1 um and a mid channel of 8.64 um.
+RTL freeze is declared again at commit 154d65b, the last commit that changes
+rtl/ (the loop assertions checked only after a reset), with the outline of
+380.106 x 251.640 um (1.51 to 1): four tiles of 160.272 x 119.340 um, a
+spine of 50.49 um and a mid channel of 8.64 um. Release 1.1's outline was
+397.764 x 251.640 um.
 
 ## Layout of the repository
 
