@@ -152,10 +152,12 @@ sign-off. Only SIGNOFF PASS from `signoff run` counts as signed off.
     make top-ir                # top: IR drop estimate on the placed top
     make top-eco               # top: ECO on the routed top, final report and GDS
     make top-bumps             # bump points for sign-off, from the floorplan's grid
+    make top-picture           # floorplan picture of the routed top (PICTURE=file.png)
     make handoff               # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make signoff               # both levels to GDS, then scripts/signoff.sh
 
-Each stage reruns only when the content of its inputs changes. Builds go to
+Each stage reruns only when the content of its inputs changes, or the
+checkout's path, since the stamps name each input by its absolute path. Builds go to
 build/. scripts/signoff.sh builds the top (make top-eco, or make top-final
 with SIGNOFF_TOP_VARIANT=base) while the tile's sign-off run goes on, then
 runs the top's sign-off beside the project's own
