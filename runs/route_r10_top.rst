@@ -105,9 +105,12 @@ before it). The flow's own clock report of the same top reads 87.3 ps of
 skew and 485.8 ps of insertion, because it adds each tile's insertion from
 its view without the 5% late derate, 15 ps short of the latest tile sink
 that flat timing finds. The tree was therefore balanced to a spread that
-flat timing reads 15 ps wider. The fix, not made in this run, is to balance
-the top's tree against the derated tile insertion, or to delay the
-sequencer's early leaves in the ECO stage, and then to repeat this run.
+flat timing reads 15 ps wider. All 247 top sinks more than 95 ps before the
+latest tile sink hang on 26 leaves of the register tap's tree, the tree of
+the registers without a clock gate. The fix, not made in this run, is to
+balance the top's tree against the derated tile insertion (the register
+tap about 10 ps later), or to delay those leaves in the ECO stage, and then
+to repeat this run.
 
 Shift-mode scan_en
 ------------------
