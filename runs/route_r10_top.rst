@@ -160,6 +160,12 @@ The floorplan picture of the routed top (make top-picture): four tiles and
 their memories, the 50.49-um spine with its logic and four memories, and the
 mid channel.
 
+CI
+--
+
+.ci/run on a clean clone of commit 268b032 with an empty HOME: 15 steps
+passed, 0 failed, in 12 min 0 s. Later commits change documents only.
+
 Not done in this run
 --------------------
 
