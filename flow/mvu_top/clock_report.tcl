@@ -17,12 +17,37 @@ namespace eval clock_report {
   }
 }
 
+# The late derate of the functional constraints, which flat timing applies
+# to the cells and wires of the tiles' own trees as well. The views carry
+# their insertion without it (they are written with no derate, and the top
+# derates each arc once, at the tile's clock pin), so the group of a tile
+# stood 5% of its insertion, about 12 ps, earlier here than in flat timing
+# (run route_r10_top: 87.3 ps of skew here, 102.5 ps flat).
+proc clock_report::late_derate {} {
+  set path $::env(TOP_FLOW_DIR)/func.sdc
+  set source [open $path]
+  set text [read $source]
+  close $source
+  set found {}
+  foreach kind {cell_delay net_delay} {
+    if { ![regexp -line "^\\s*set_timing_derate\\s+-late\\s+(\\S+)\\s+-$kind\\s*\$" $text -> value] } {
+      utl::error FLW 9328 "clock report: $path sets no design-wide late -$kind derate"
+    }
+    lappend found [expr { double($value) }]
+  }
+  if { [lindex $found 0] != [lindex $found 1] } {
+    utl::error FLW 9329 "clock report: $path derates cells and wires late by different factors ($found)"
+  }
+  return [lindex $found 0]
+}
+
 # The tiles' internal insertion in ps, as {earliest latest}: TILE_INSERTION_PS
-# if set (one figure serves for both), else the rising min_clock_tree_path
-# and max_clock_tree_path of the tile's slow Liberty view. A tile's group
-# spans both, so that balancing puts the middle of the tile's own spread
-# (its memories lie about 80 ps ahead of its latest registers) at the
-# middle of the top's groups, as flat timing sees it.
+# if set (one figure serves for both, taken as it stands), else the rising
+# min_clock_tree_path and max_clock_tree_path of the tile's slow Liberty
+# view times the late derate. A tile's group spans both, so that balancing
+# puts the middle of the tile's own spread (its memories lie about 80 ps
+# ahead of its latest registers) at the middle of the top's groups, as flat
+# timing sees it.
 proc clock_report::tile_insertion {} {
   if { [info exists ::env(TILE_INSERTION_PS)] && $::env(TILE_INSERTION_PS) ne "" } {
     set values $::env(TILE_INSERTION_PS)
@@ -43,7 +68,7 @@ proc clock_report::tile_insertion {} {
     if { ![regexp $pattern $text -> value] } {
       utl::error FLW 9324 "clock report: $::env(TILE_SLOW_LIB) has no ${side}_clock_tree_path; set TILE_INSERTION_PS"
     }
-    lappend insertion [expr { double($value) }]
+    lappend insertion [expr { double($value) * [clock_report::late_derate] }]
   }
   if { [lindex $insertion 0] > [lindex $insertion 1] } {
     utl::error FLW 9327 "clock report: the tile's min_clock_tree_path exceeds its max_clock_tree_path"

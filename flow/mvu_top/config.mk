@@ -120,8 +120,10 @@ export CLOCK_GATE_SPAN_UM = 100
 export CLOCK_PAD_SHARE_UM = 10
 
 # The top's registers are balanced to the tiles' internal registers, at the
-# insertion that the tile's slow view gives. Set TILE_INSERTION_PS (ps) only
-# for a view that has no clock tree.
+# insertion that the tile's slow view gives times the late derate of
+# func.sdc, as flat timing reads it (clock_report.tcl). Set
+# TILE_INSERTION_PS (ps, taken as it stands) only for a view that has no
+# clock tree.
 export TILE_SLOW_LIB = $(TILE_ABSTRACT)/mvu_tile_slow.lib
 export TILE_INSERTION_PS ?=
 
