@@ -15,16 +15,16 @@ mvu_tile,timed_endpoints,12924
 mvu_tile,wire_length_um,133971
 mvu_top,bench_lstm_step_cycles,241
 mvu_top,bench_recurrent_loop_cycles,27
-mvu_top,cell_area_um2,5854.02
+mvu_top,cell_area_um2,5867.97
 mvu_top,core_area_um2,91764.1
 mvu_top,die_area_um2,95649.9
 mvu_top,excepted_endpoints,24173
 mvu_top,exceptions,21
-mvu_top,hold_slack_ns,0.01118
-mvu_top,max_delays_ns,23.5159
+mvu_top,hold_slack_ns,0.01214
+mvu_top,max_delays_ns,23.5184
 mvu_top,period_ns,1.111
-mvu_top,power_mw,271.69
-mvu_top,setup_slack_ns,0.036301
+mvu_top,power_mw,271.687
+mvu_top,setup_slack_ns,0.033935
 mvu_top,synth_cells,39121
 mvu_top,timed_endpoints,33689
-mvu_top,wire_length_um,341460
+mvu_top,wire_length_um,340898
