@@ -43,7 +43,8 @@ sign-off's bench and gate-level simulation checks, in the ``make signoff``
 run of route_r9_top from an empty build/ (commit be27e83). DR-31 to DR-35
 are covered by all twelve bench runs, coverage and mutants on the RTL, and
 by the bench on the synthesized and routed netlists of both levels in the
-``make signoff`` run of route_r10_top from an empty build/ (release 1.2).
+``make signoff`` runs of route_r10_top and route_r11_top from an empty
+build/ (route_r11_top is release 1.2).
 
 .. list-table::
    :header-rows: 1

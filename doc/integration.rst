@@ -8,53 +8,62 @@ top's own logic and 4 memories. The behaviour at the pins is in the
 interface guide, and the floorplan, clocking and power plan behind these
 notes are in the specification.
 
-Sign-off passed at both levels for run route_r9_top, release 1.1 (see
-"Open items"). Its timing, clock, power and scan figures come from run
-route_r9_top, the top routed on the tiles of run route_r5, and from the LEF
-and Liberty views written from its database. The tile was built again for
-that run with the same sign-off figures as route_r5, so the figures of the
-tile alone still name route_r5. The outline, pin, power grid and bump tables
-were read on route_r7_top (release 1.0); the floorplan scripts that place
-them did not change for route_r9_top, whose floorplan check passed. Each
-figure stands in a table that names its run. Limits and budgets come from
-the specification and do not change with a run.
+These notes describe release 1.2 (commit 287c155). Sign-off passed at both
+levels for its run route_r11_top (see "Open items"). Its timing, clock,
+power and scan figures come from run route_r11_top, the top routed on the
+tiles of run route_r5, and from the LEF and Liberty views written from its
+database. The tile was built again for that run with the same sign-off
+figures as route_r5, so the figures of the tile alone still name route_r5.
+The outline, pin, power grid and bump tables were read from run
+route_r11_top with scripts/integration_tables.py. Each figure stands in a
+table that names its run. Limits and budgets come from the specification
+and do not change with a run. Release 1.1 (commit 840359b, run
+route_r9_top) is described by these notes as they stand at that commit.
 
 Outline and placement
 ---------------------
 
-The outline was fixed at RTL freeze and is the same in every run since
-place_r5. Coordinates are in um from the engine's lower left corner.
+The outline of release 1.2 was fixed when RTL freeze was declared again for
+that release, and it holds for route_r11_top. Release 1.1 (route_r9_top) had
+an outline of 397.764 x 251.640 um, so the engine is now 17.658 um narrower.
+Coordinates are in um from the engine's lower left corner.
 
-.. list-table:: Outline (database of run route_r7_top)
+.. list-table:: Outline (database and LEF of run route_r11_top)
    :header-rows: 1
    :widths: 25 75
 
    * - Item
      - Value
    * - Die
-     - 397.764 x 251.640 um (1.58 to 1)
+     - 380.106 x 251.640 um (1.51 to 1)
    * - Core
-     - x 4.536 to 393.228, y 2.160 to 249.480
+     - x 4.536 to 375.570, y 2.160 to 249.480
    * - Tiles
      - 160.272 x 119.340 um each, with u_tile_0 (R0) at (4.536, 2.160),
-       u_tile_1 (MX) at (4.536, 130.140), u_tile_2 (MY) at (232.956, 2.160)
-       and u_tile_3 (R180) at (232.956, 130.140)
+       u_tile_1 (MX) at (4.536, 130.140), u_tile_2 (MY) at (215.298, 2.160) and
+       u_tile_3 (R180) at (215.298, 130.140)
    * - Spine
-     - x 164.808 to 232.956 (68.148 um)
+     - x 164.808 to 215.298 (50.490 um)
    * - Mid channel
      - y 121.500 to 130.140 (8.640 um)
+   * - Last M9 strap
+     - VSS, east edge at x = 375.436, 4.670 um short of the outline
+   * - LEF obstruction
+     - M1 to M9 up to x = 375.570, 4.536 um short of the outline
 
 The engine routes its signals on M1 to M7, and M8 and M9 carry its power
 grid. Route none of your own wires over it. The LEF blocks every layer from
 M1 to M9 over the core and the west, south and north margins, but its
-obstruction ends at x = 393.436 um, the east edge of the last VSS strap on
-M9, 4.328 um short of the outline. Block that strip in your own floorplan as
+obstruction ends at the east edge of the core, x = 375.570 um, 4.536 um
+short of the outline. The last VSS strap on M9 ends just inside it, at
+x = 375.436 um. Block the strip east of the core in your own floorplan as
 well.
 
 The chip's clock spine reaches the engine only at its southwest corner, and
 the slot is shared with the neighbouring engine. Place the engine so that
 core_clk lands on the slot. If you mirror the neighbour (MY), its clock pin
-comes to its southeast corner, 7.504 um from its east edge.
+comes to its southeast corner at x = 372.538 to 372.666 um, 7.504 um from
+its east edge.
 
 Pins
 ----
@@ -65,7 +74,7 @@ Every signal pin but core_clk is a small rectangle at the die edge, of
 0.128 um on M6 and M7. The bits of a bus are not in bit order along the
 edge, so take each bit's position from the LEF. Positions below are the centres of the pin shapes.
 
-.. list-table:: Signal pins (database and LEF of run route_r7_top)
+.. list-table:: Signal pins (LEF of run route_r11_top)
    :header-rows: 1
    :widths: 22 7 7 12 16 36
 
@@ -85,128 +94,128 @@ edge, so take each bit's position from the LEF. Positions below are the centres 
      - in
      - 1
      - south
-     - M5
-     - x 191.724
+     - M7
+     - x 197.776
    * - in_data[127:0]
      - in
      - 128
      - south
-     - M5 (84), M7 (44)
-     - x 168.588 to 201.872
+     - M5 (67), M7 (61)
+     - x 168.588 to 211.404
    * - in_last
      - in
      - 1
      - south
-     - M5
-     - x 188.460
+     - M7
+     - x 198.800
    * - in_ready
      - out
      - 1
      - south
      - M5
-     - x 192.012
+     - x 197.004
    * - out_valid
      - out
      - 1
      - south
-     - M5
-     - x 195.756
+     - M7
+     - x 182.672
    * - out_data[63:0]
      - out
      - 64
      - south
-     - M5 (33), M7 (31)
-     - x 189.420 to 222.864
+     - M5 (47), M7 (17)
+     - x 180.880 to 211.788
    * - out_last
      - out
      - 1
      - south
-     - M7
-     - x 204.048
+     - M5
+     - x 190.476
    * - out_ready
      - in
      - 1
      - south
-     - M5
-     - x 195.372
+     - M7
+     - x 182.544
    * - core_rst_n
      - in
      - 1
      - south
-     - M7
-     - x 201.488
+     - M5
+     - x 188.556
    * - reg_clk
      - in
      - 1
      - west
-     - M6
-     - y 128.912
+     - M4
+     - y 128.172
    * - reg_rst_n
      - in
      - 1
      - west
      - M6
-     - y 124.688
+     - y 127.120
    * - reg_req
      - in
      - 1
      - west
      - M6
-     - y 121.616
+     - y 126.992
    * - reg_write
      - in
      - 1
      - west
-     - M4
-     - y 122.508
+     - M6
+     - y 127.376
    * - reg_addr[9:0]
      - in
      - 10
      - west
      - M6
-     - y 122.768 to 127.632
+     - y 121.616 to 125.840
    * - reg_wdata[31:0]
      - in
      - 32
      - west
-     - M6 (21), M4 (11)
-     - y 121.548 to 128.784
+     - M4 (31), M6 (1)
+     - y 125.964 to 130.092
    * - reg_ack
      - out
      - 1
      - west
      - M6
-     - y 129.552
+     - y 127.504
    * - reg_rdata[31:0]
      - out
      - 32
      - west
      - M6
-     - y 121.872 to 130.064
+     - y 122.256 to 126.864
    * - scan_en
      - in
      - 1
      - north
      - M5
-     - x 229.836
+     - x 211.980
    * - scan_mode
      - in
      - 1
      - north
      - M5
-     - x 228.972
+     - x 211.116
    * - scan_in[39:0]
      - in
      - 40
      - north
      - M5
-     - x 164.844 to 232.620
+     - x 164.844 to 215.148
    * - scan_out[39:0]
      - out
      - 40
      - north
-     - M5 (38), M7 (2)
-     - x 166.284 to 232.908
+     - M5
+     - x 165.420 to 215.244
 
 The 199 stream and reset pins lie within the spine on the south edge, the 79
 register port pins within the mid channel on the west edge, and the 82 scan
@@ -248,51 +257,51 @@ pin.
      - Value
      - Run
    * - Insertion delay, latest sink (SS)
-     - 533.4 ps
-     - route_r9_top
+     - 478.5 ps
+     - route_r11_top
    * - Earliest sink (SS)
-     - 447.8 ps
-     - route_r9_top
-   * - Skew over all 16,016 core_clk sinks (SS)
-     - 85.6 ps
-     - route_r9_top
+     - 392.7 ps
+     - route_r11_top
+   * - Skew over all 15,162 core_clk sinks (SS)
+     - 85.8 ps
+     - route_r11_top
    * - Sinks by level (SS)
-     - top 451 to 521 ps, tiles 448 to 533 ps
-     - route_r9_top
+     - top 402 to 478 ps, tiles 393 to 477 ps
+     - route_r11_top
    * - Latest sink and skew (FF)
-     - 350.8 ps, 73.2 ps
-     - route_r9_top
+     - 318.6 ps, 66.4 ps
+     - route_r11_top
    * - Mean arrival at the top's registers, midway between early and late
        (SS, TT, FF)
-     - 442.4, 336.0, 276.6 ps
-     - route_r9_top
+     - 407.4, 310.1, 256.1 ps
+     - route_r11_top
    * - Spread of the 352 core_clk port registers about that mean (SS)
-     - 17.2 ps (limit 55.6 ps)
-     - route_r9_top
+     - 17.6 ps (limit 55.6 ps)
+     - route_r11_top
    * - Worst clock slew (TT)
-     - 48.4 ps, no pin over the limit
-     - route_r9_top
+     - 38.6 ps, no pin over the limit
+     - route_r11_top
    * - Tile insertion, tile clock pin to latest sink (SS)
      - 275 ps
      - route_r5
    * - reg_clk, 87 sinks (SS)
-     - 207.5 to 228.9 ps, skew 21.4 ps
-     - route_r9_top
+     - 203.6 to 216.6 ps, skew 13.0 ps
+     - route_r11_top
    * - reg_clk mean arrival at the registers (SS, TT, FF)
-     - 204.0, 154.2, 126.9 ps
-     - route_r9_top
+     - 197.2, 152.6, 128.6 ps
+     - route_r11_top
 
 Insertion, skew and the sinks by level come from flat timing of the top with
 its four tiles, with the netlists and parasitics of both levels from the
-sign-off runs of route_r9_top. The mean arrival, the port register spread
+sign-off runs of route_r11_top. The mean arrival, the port register spread
 and the clock slew come from the clock check of the top's sign-off run.
 
 The Liberty models of the top also carry clock tree path arcs on both
 clocks, timed over every sink without derate, each tile's own insertion
-added at its clock pin. For core_clk rising they run from 384.6 to 480.0 ps
-at SS, 298.2 to 380.5 ps at TT and 247.5 to 324.2 ps at FF; for reg_clk
-rising from 155.5 to 179.9 ps at SS, 124.7 to 146.6 ps at TT and 106.0 to
-125.9 ps at FF (route_r9_top; the falling edges are in the Liberty). The
+added at its clock pin. For core_clk rising they run from 334.1 to 431.1 ps
+at SS, 267.6 to 340.7 ps at TT and 224.0 to 293.4 ps at FF; for reg_clk
+rising from 147.5 to 166.5 ps at SS, 122.7 to 137.8 ps at TT and 107.3 to
+120.8 ps at FF (route_r11_top; the falling edges are in the Liberty). The
 flat figures above are derated by 5% and lie above them. For sign-off of
 the chip, time the clock from the netlists and SPEF of both levels.
 
@@ -306,7 +315,7 @@ Port timing
 Every port budget counts from the mean clock arrival at the top's
 registers, not from the clock pin. Your registers that drive the inputs and
 capture the outputs must therefore be clocked at the same time as the
-engine's, that is at the clock pin plus the mean arrival above (445.0 ps at
+engine's, that is at the clock pin plus the mean arrival above (407.4 ps at
 SS). If you clock them from the slot without that delay, your inputs need
 that much more hold time and your outputs lose that much setup margin.
 
@@ -359,8 +368,10 @@ that your capture path from the pin gets 555 ps less your setup time and
 skew. Every output comes from a register, gated only by the reset
 synchronizer, and apart from the reset pins, which force the outputs low at
 once, no path runs from an input pin to an output pin. The constraints hold
-scan_en and scan_mode constant in each mode (0 in func, 1 in shift), so no
-path from them is timed. Treat them as static.
+scan_mode constant in each mode (0 in func, 1 in shift), and scan_en at 0 in
+func. In shift, scan_en is timed from the pin against both clocks with the
+4.0 ns budget of the shift inputs. Treat both as static while the chains
+shift.
 
 .. list-table:: Worst port slack in func mode
    :header-rows: 1
@@ -371,54 +382,65 @@ path from them is timed. Treat them as static.
      - Hold, FF
      - Run
    * - in_valid
-     - +40.9 ps
-     - +22.2 ps
-     - route_r9_top
+     - +35.6 ps
+     - +22.5 ps
+     - route_r11_top
    * - in_data
-     - +40.1 ps
-     - +22.9 ps
-     - route_r9_top
+     - +77.9 ps
+     - +22.5 ps
+     - route_r11_top
    * - in_last
-     - +269.1 ps
-     - +24.6 ps
-     - route_r9_top
+     - +275.9 ps
+     - +33.5 ps
+     - route_r11_top
    * - out_ready
-     - +44.5 ps
-     - +32.9 ps
-     - route_r9_top
+     - +40.9 ps
+     - +20.4 ps
+     - route_r11_top
    * - in_ready
-     - +150.4 ps
-     - +75.9 ps
-     - route_r9_top
+     - +189.3 ps
+     - +73.6 ps
+     - route_r11_top
    * - out_valid, out_data, out_last
-     - +112.2 ps
-     - +50.6 ps
-     - route_r9_top
+     - +129.8 ps
+     - +55.4 ps
+     - route_r11_top
    * - reg_req, reg_write, reg_addr, reg_wdata
-     - +4,986.5 ps
-     - +70.3 ps
-     - route_r9_top
+     - +4,827.2 ps
+     - +68.9 ps
+     - route_r11_top
    * - reg_ack, reg_rdata
-     - +4,977.3 ps
-     - +91.8 ps
-     - route_r9_top
+     - +4,779.5 ps
+     - +149.1 ps
+     - route_r11_top
    * - scan_in[38:0], scan_out[38:0]
-     - +122.9 ps
-     - +25.2 ps
-     - route_r9_top
+     - +127.3 ps
+     - +21.0 ps
+     - route_r11_top
+   * - scan_in[39], scan_out[39] (reg_clk chain)
+     - +5,405.2 ps
+     - +18.6 ps
+     - route_r11_top
 
 These slacks were read with the sign-off run's netlist, parasitics and
-constraints of route_r9_top. in_data has the least setup slack at SS
-(+40.1 ps), and in_valid and out_ready have less than 60 ps, so treat their
-500-ps budget as exact. Flat timing of the top with its tiles reads the same
-in_data path at +19.4 ps, because it counts the budget from the mean arrival
-over all 16,016 sinks, about 21 ps later than the mean at the top's own
-registers. Once you have the views, time the ports with the netlist and
-SPEF instead of the budgets.
+constraints of route_r11_top, in an OpenSTA session set up as that run's
+timing step sets it up. in_valid has the least setup slack at SS
+(+35.6 ps), and out_ready has less than 60 ps, so treat their 500-ps budget
+as exact. Flat timing of the top with its tiles reads the same in_valid
+path at +27.8 ps, because it counts the budget from the mean arrival over
+all 15,162 sinks, about 9 ps later than the mean at the top's own registers.
+Once you have the views, time the ports with the netlist and SPEF instead of
+the budgets.
 
-Most inputs present at most 2.1 fF, but the clocks, scan_mode and some of the
-scan_in pins present more. Size your drivers for the loads below, because
-the budgets assume a BUFx4_ASAP7_75t_R on every input.
+In shift mode the same kind of session times scan_en from its pin: 6,435
+endpoints at SS and 6,431 at FF, none violated. The tiles' scan_en pins have
++1,557.2 ps at SS against their 6-ns bound (u_tile_0, the worst), the worst
+register endpoint +4,482.7 ps, and the worst hold +30.3 ps at FF.
+
+Most inputs present at most 2.1 fF, but the clocks, scan_mode, some of the
+in_data pins and some of the scan_in pins present more. Size your drivers
+for the loads below, because the budgets assume a BUFx4_ASAP7_75t_R on every
+input.
 
 .. list-table:: Input pin capacitance at SS
    :header-rows: 1
@@ -428,18 +450,21 @@ the budgets assume a BUFx4_ASAP7_75t_R on every input.
      - Capacitance
      - Run
    * - scan_in[39:0]
-     - 0.9 to 21.1 fF
-     - route_r9_top
+     - 0.9 to 19.0 fF
+     - route_r11_top
    * - reg_clk, core_clk, scan_mode
-     - 22.7, 11.2, 6.1 fF
-     - route_r9_top
+     - 26.9, 11.2, 13.3 fF
+     - route_r11_top
+   * - in_data[127:0]
+     - 0.7 to 3.5 fF
+     - route_r11_top
    * - reg_rst_n
-     - 3.1 fF
-     - route_r9_top
-   * - in_valid, in_data, in_last, out_ready, reg_req, reg_write, reg_addr,
-       reg_wdata, scan_en, core_rst_n
+     - 3.5 fF
+     - route_r11_top
+   * - in_valid, in_last, out_ready, reg_req, reg_write, reg_addr, reg_wdata,
+       scan_en, core_rst_n
      - at most 2.1 fF
-     - route_r9_top
+     - route_r11_top
 
 The figures are the pin capacitances of the top's slow Liberty model.
 
@@ -448,35 +473,50 @@ Power
 
 The engine has one supply, VDD, and its ground, VSS. Its supply pins are the
 M9 straps, where the flip-chip bumps land. The table gives the top's grid
-as it was routed in route_r7_top, which is the grid that the flow draws.
+as it was routed in route_r11_top, which is the grid that the flow draws.
 
-.. list-table:: Top's power grid (database of run route_r7_top)
+.. list-table:: Top's power grid (database of run route_r11_top)
    :header-rows: 1
    :widths: 20 80
 
    * - Layer
      - Straps
-   * - M1, M2
-     - rails of 0.018 um on every row (0.54-um pitch), in the spine and the
-       channels
-   * - M5, M6
-     - straps of 0.12 um (M5) and 0.288 um (M6) at a 5.4-um pitch, in the
-       spine and the channels
+   * - M1
+     - horizontal rails of 0.018 um, 0.252 um from VDD to VSS. VDD centres at y
+       = 2.430 + 0.54 k um (k = 0 to 457), x 4.536 to 375.570. VSS centres at y
+       = 2.160 + 0.54 k um (k = 0 to 458), x 4.536 to 375.570. Clear of the
+       tiles
+   * - M2
+     - horizontal rails of 0.018 um, 0.252 um from VDD to VSS. VDD centres at y
+       = 2.430 + 0.54 k um (k = 0 to 457), x 4.536 to 375.570. VSS centres at y
+       = 2.160 + 0.54 k um (k = 0 to 458), x 4.536 to 375.570. Clear of the
+       tiles
+   * - M3
+     - DRCFILL patches: 4,240 of 0.09 x 0.034 um on VDD, 3,981 of 0.09 x 0.034
+       um on VSS
+   * - M5
+     - vertical straps of 0.12 um, 0.072 um from VDD to VSS. VDD centres at x =
+       5.028 + 5.4 k um (k = 0 to 68), y 2.407 to 249.233. VSS centres at x =
+       4.836 + 5.4 k um (k = 0 to 68), y 2.137 to 249.503. Clear of the tiles
+   * - M6
+     - horizontal straps of 0.288 um, 0.096 um from VDD to VSS. VDD centres at
+       y = 3.057 + 5.4 k um (k = 0 to 45), x 4.968 to 372.664. VSS centres at y
+       = 2.673 + 5.4 k um (k = 0 to 45), x 4.776 to 372.096. Clear of the tiles
    * - M7
-     - straps of 0.544 um at a 10.8-um pitch across the whole die, clear of
-       the clock trunk's column, joined to the tiles' M6 supply pins
+     - vertical straps of 0.544 um, 0.544 um from VDD to VSS. VDD centres at x
+       = 10.592 + 5.4 k um (k = 0 to 67), y 2.913 to 250.060. VSS centres at x
+       = 9.504 + 5.4 k um (k = 0 to 67), y 2.529 to 248.031. Over the tiles
    * - M8
-     - horizontal straps of 1.8 um, 1.2 um apart, one pair of VDD and VSS
-       every 6.0 um, 41 straps of each net
-   * - M9 (supply pins)
-     - vertical straps of 1.8 um, 1.2 um apart, one pair every 6.0 um, with
-       VSS centres at x = 8.536 + 6.0 k um (k = 0 to 64) and VDD centres at
-       x = 11.536 + 6.0 k um (k = 0 to 63), from y = 2.151 um to 249.489 um
-       (VSS) and 250.060 um (VDD)
+     - horizontal straps of 1.8 um, 1.2 um from VDD to VSS. VDD centres at y =
+       9.160 + 6.0 k um (k = 0 to 40), x 10.320 to 372.664. VSS centres at y =
+       6.160 + 6.0 k um (k = 0 to 40), x 7.636 to 375.436. Over the tiles
+   * - M9
+     - vertical straps of 1.8 um, 1.2 um from VDD to VSS. VDD centres at x =
+       11.536 + 6.0 k um (k = 0 to 60), y 2.151 to 250.060. VSS centres at x =
+       8.536 + 6.0 k um (k = 0 to 61), y 2.151 to 249.489. Over the tiles
    * - Memory grid
-     - over each of the top's four memories, straps of M5 (0.12 um, 1.08-um
-       pitch), M6 (0.288 um, 2.7-um pitch) and M7 (0.544 um, 2.72-um pitch)
-       from the memories' M4 supply pins up to M8
+     - over 4 of the top's 4 memories, straps of M5 (0.12 um, 1.08-um pitch),
+       M6 (0.288 um, 2.7-um pitch) and M7 (0.544 um, 2.72-um pitch)
 
 Inside each tile the grid has M1 and M2 rails, M5 and M6 straps and supply
 pins on M6, and the memory supply pins on M4 join the M5 straps.
@@ -485,22 +525,23 @@ The engine is fed from bumps on a 35-um checkerboard with 16-um pads, VDD and
 VSS alternating. Each bump is given to sign-off as a patch of points on the
 M9 straps of its net under the pad (flow/mvu_top/bumps.toml).
 
-.. list-table:: Bump sites (bump file read by the sign-off run of route_r7_top)
+.. list-table:: Bump sites (flow/mvu_top/bumps.toml, read by the sign-off run of route_r11_top)
    :header-rows: 1
    :widths: 35 65
 
    * - Item
      - Value
    * - Pattern
-     - 11 columns by 7 rows, 35-um pitch, centred on the die
+     - 11 columns by 7 rows, 35-um pitch, 16-um pads, centred on the die
    * - First site (VDD)
-     - (23.882, 20.820) um. Counting columns and rows from 0 at this site, a
-       site is VDD where the two numbers add to an even number.
+     - (15.053, 20.820) um. Counting columns and rows from 0 at this site, a
+       site is VDD where the two numbers add to an even number
    * - Sites
      - 39 VDD and 38 VSS
    * - Source points
-     - 1,053 on VDD and 1,026 on VSS, 27 under each pad, that is 9 points
-       2 um apart on each of the three straps of its net under the pad
+     - 1,053 on VDD and 1,026 on VSS on M9. 27 under 39 VDD pads (9 points on
+       each of 3 straps), 27 under 38 VSS pads (9 points on each of 3 straps),
+       2.0 um apart along a strap
 
 Place every engine so that the chip's bumps fall on these sites with VDD on
 VDD. Between two engines the offset must be a multiple of 35 um in x and in
@@ -550,15 +591,16 @@ run.
      - 0.41% (2.84 mV), 0.39% (2.71 mV)
      - route_r5
    * - Top static drop, VDD and VSS
-     - 1.92% (13.4 mV), 1.84% (12.8 mV), worst in u_tile_0 at
-       (84.672, 60.837 um) and in u_tile_2 at (313.092, 60.453 um)
-     - route_r9_top
+     - 1.45% (10.2 mV), 1.14% (7.96 mV), worst in u_tile_0 at
+       (84.672, 60.837 um) and (84.672, 60.453 um)
+     - route_r11_top
    * - Tile power, workload at TT
      - 60.7 mW, of which 55.5 mW in the memories
      - route_r5
    * - Top power, workload at TT
-     - 271.7 mW, of which 264.5 mW in macros
-     - route_r9_top
+     - 271.7 mW, of which 264.4 mW in macros; the top's own standard cells
+       7.3 mW (sum of the power check's per-instance figures)
+     - route_r11_top
 
 The top's power counts each tile at the 60.71 mW of its own run, so it is
 the engine's total for the workload. The drops of the top and the tile come
@@ -605,7 +647,7 @@ clock.
 With scan_mode at 1 both pins act on the logic directly, without their
 synchronizers. The bench runs core_reset and reg_reset apply each reset
 alone in mid-traffic, and passed on the routed netlists in the sign-off run
-of route_r9_top.
+of route_r11_top.
 
 To start the engine after power-up:
 
@@ -633,7 +675,7 @@ scan_in and scan_out are paired by bit. Each tile has eight chains of its
 own, stitched by location after placement, and the top has eight, whose
 core_clk chains are ordered along the clock tree.
 
-.. list-table:: Scan chains (scan shift simulation of run route_r9_top, tiles of route_r5)
+.. list-table:: Scan chains (scan shift simulation of run route_r11_top, tiles of route_r5)
    :header-rows: 1
    :widths: 20 40 15 25
 
@@ -652,21 +694,21 @@ core_clk chains are ordered along the clock tree.
    * - 32, 33, 35, 37
      - top chains 0, 1, 3 and 5
      - core_clk
-     - 1,014
+     - 892
    * - 34, 36, 38
      - top chains 2, 4 and 6
      - core_clk
-     - 1,015
+     - 893
    * - 39
      - top chain 7
      - reg_clk
      - 83
 
-That is 2,217 scan flip-flops in each tile and 7,184 in the top, 16,052 in
-all. The longest chain takes 1,015 shift cycles, 10.15 us at 100 MHz. The
-simulation of route_r9_top flushed all 40 chains with every flip-flop seen
-in place. In shift mode the sign-off run of route_r9_top found +815.0 ps of
-setup slack at SS and +6.6 ps of hold slack at FF. The scan flip-flops
+That is 2,217 scan flip-flops in each tile and 6,330 in the top, 15,198 in
+all. The longest chain takes 893 shift cycles, 8.93 us at 100 MHz. The
+simulation of route_r11_top flushed all 40 chains with every flip-flop seen
+in place. In shift mode the sign-off run of route_r11_top found +773.2 ps of
+setup slack at SS and +12.1 ps of hold slack at FF. The scan flip-flops
 have only an inverting output, so a chain inverts its data once for each
 flip-flop, and your patterns must allow for it. Hold core_rst_n and reg_rst_n high during shift, because with scan_mode
 at 1 they act on the logic directly. The order of each chain is in the
@@ -676,7 +718,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff, one folder for
-each level. The views are those of run route_r9_top with the tile of
+each level. The views are those of run route_r11_top with the tile of
 route_r5. You need the tile's netlist and parasitics as well as the top's,
 because the top netlist instantiates mvu_tile four times. The constraint
 files source sdc.tcl of the signoff tool, which computes the budgets'
@@ -707,29 +749,36 @@ are estimates at every corner:
 - setup and hold slack on every path into or out of a memory, in the tiles
   and in the top (the constraints derate the memories by 10% instead of 5%
   for this reason);
-- the skew of 85.6 ps, whose earliest sink is a tile memory's clock pin;
+- the skew of 85.8 ps, whose earliest sink is a tile memory's clock pin;
 - every power and IR drop figure above.
 
-The port slacks, the insertion delay of 533.4 ps (latest sink a register)
+The port slacks, the insertion delay of 478.5 ps (latest sink a register)
 and the scan figures touch no memory.
 
 Open items
 ----------
 
 Both levels pass sign-off in one ``SIGNOFF_RECORD=1 make signoff`` run
-from an empty build/ (route_r9_top, commit be27e83), and every project
+from an empty build/ (route_r11_top, commit df530a2), and every project
 check passes with them. Both also pass under the release bars (commit
-840359b), and this is release 1.1. Sign-off's drc check ran the kit's deck
-on 208 of the top's 1,040 windows, as the command draws them.
+287c155), and this is release 1.2. Sign-off's drc check ran the kit's deck
+on 203 of the top's 1,014 windows, as the command draws them.
 
 Flat timing of the top with its four tiles passes in both modes, with setup
-+19.4 ps at SS and hold +6.6 ps at FF. It reads the input budgets about
-21 ps tighter than sign-off (in_data[32]: +19.4 ps flat, +40.1 ps at
-sign-off), because it counts them from the mean clock arrival over the
-tiles' registers too. Hold at FF, +6.6 ps at the top and flat, is on a path
-inside the loop pipeline and keeps 1.6 ps over the +5 ps margin that the
-project holds; route_r7_top had +11.6 ps. The paths out of a tile were
-compared between the tile's fast Liberty view and flat timing only on
-route_r7_top: after the views' fix they agreed within -0.5 to +1.5 ps on
-the worst 40 endpoints (hold out of a tile +12.6 ps through the view,
-+13.0 ps flat).
++27.8 ps at SS and hold +11.5 ps at FF. It reads the input budgets about
+9 ps tighter than sign-off (in_valid: +27.8 ps flat, +35.6 ps at sign-off),
+because it counts them from the mean clock arrival over the tiles'
+registers too.
+
+The tile's views were compared with flat timing, endpoint by endpoint, for
+the slow and fast views in both modes (runs/route_r11_top_views.txt). Out
+of a tile they read within -4.3 and +4.2 ps of flat setup and -1.1 and
++2.0 ps of flat hold. Into a tile they are optimistic: setup by +25.4 to
++57.0 ps on all 324 tile inputs, because a view gives each input one setup
+figure with neither the input's slew nor the derate, and hold by up to
++8.2 ps. Time the paths into the tiles from the tile's netlist and SPEF. The
+views are written in func mode and carry no check on a tile's scan_en pin,
+which flat timing bounds in shift mode (+1,557.2 ps at SS).
+
+The worst slew at SS is 311.5 ps, within 3% of the 320-ps limit, at a pin
+inside the top.

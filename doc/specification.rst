@@ -726,8 +726,11 @@ free. At the centre the trunk splits into four equal branches to the tile
 clock pins, and into the top's own tree. Each tile counts in the balance
 with its own spread, from its earliest sink (a weight memory) to its latest
 register, as the tile's slow Liberty view gives them (its
-min_clock_tree_path and max_clock_tree_path arcs); the middle of that spread
-meets the middle of the top's groups. Counted at its latest register alone,
+min_clock_tree_path and max_clock_tree_path arcs) times the 5% late derate,
+which flat timing applies to the tile's own tree while the view carries
+none; the middle of that spread meets the middle of the top's groups.
+Without the derate, the tiles stood about 10 ps early in the balance and the
+skew over all sinks read 102.5 ps in flat timing (run route_r10_top). Counted at its latest register alone,
 the tile left its memories 82 ps ahead of the top's middle, and the skew over
 all sinks read 117.2 ps in flat timing (experiment drt_load_r7_top). The
 memory clock pins hang on the register tree. reg_clk has a small tree of its

@@ -438,6 +438,36 @@ router's count. A dash means that the stage was not reached.
      - 0 (22.73%)
      - 0 after 7 passes, 8 min 49 s; drc on 203 windows
      - SIGNOFF PASS at both levels; 11 of 12 own checks; flat setup +13.9 ps, hold +11.2 ps, skew 102.5 ps (fails); 42,061 own cells, 5,854.02 um2, die 95,650 um2
+   * - skew_r11_top, global route
+     - df530a2
+     - mvu_top
+     - global route (from route_r10_top's placed top)
+     - 0 (+20.1)
+     - 0
+     - +15.0
+     - 0
+     - --
+     - tiles' insertion from their view times the late derate; skew 87.4 ps, insertion 529.1 ps (flow, derated)
+   * - skew_r11_top
+     - df530a2
+     - mvu_top
+     - ECO stage, timing-only sign-off, flat timing
+     - 0 (+33.9)
+     - 0
+     - +12.1
+     - --
+     - 0
+     - 8 of 8 timing checks (--only timing); flat setup +27.8 ps, hold +11.5 ps, skew 85.8 ps, insertion 478.5 ps; kept
+   * - route_r11_top
+     - df530a2 (make signoff from an empty build/, 1 h 31 min 9 s); release 287c155
+     - mvu_top
+     - sign-off
+     - 0 (+33.9)
+     - 0
+     - +12.1
+     - 0 (22.70%)
+     - 0 after 7 passes, 7 min 53 s; drc on 203 windows
+     - SIGNOFF PASS at both levels; 12 of 12 own checks; flat setup +27.8 ps, hold +11.5 ps, skew 85.8 ps; 42,253 own cells, 5,867.97 um2, die 95,650 um2; release 1.2
 
 Records:
 
@@ -478,3 +508,7 @@ Records:
 - route_r10_top.rst: the release 1.2 candidate from an empty build/, both
   levels SIGNOFF PASS, flat skew 102.5 ps, scan_en in shift mode, ports and
   the views against flat timing.
+- route_r11_top.rst: release 1.2 from an empty build/, the clock balance
+  against the derated tile insertion (judged first as skew_r11_top), flat
+  skew 85.8 ps, both levels SIGNOFF PASS and the release run, scan_en in
+  shift mode, ports and the views against flat timing.
