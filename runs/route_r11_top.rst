@@ -244,6 +244,12 @@ mid channel. The placement density in 3-um bins over the centre (x 160 to
 .. image:: route_r11_top_centre_density.png
    :width: 45%
 
+CI
+--
+
+.ci/run on a clean clone of commit 287c155 with an empty HOME: 15 steps
+passed, 0 failed, in 14 min 24 s. Later commits change documents only.
+
 Not done in this run
 --------------------
 

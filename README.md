@@ -66,7 +66,8 @@ one run from an empty build/: `SIGNOFF_RECORD=1 make signoff` at commit
 df530a2 gave SIGNOFF PASS for mvu_tile (28 checks) and mvu_top (29 checks)
 with 12 of 12 own checks, and `SIGNOFF_RELEASE=1 make signoff` at 287c155
 passed the release bars (tile 29 checks, top 30); `make
-handoff RUN=route_r11_top` wrote its 62 views. Release 1.1 was
+handoff RUN=route_r11_top` wrote its 62 views. .ci/run passed 15 of 15 steps
+on a clean clone of 287c155 with an empty HOME (14 min 24 s). Release 1.1 was
 commit 840359b (run route_r9_top), release 1.0 commit 7b2acbf (run
 route_r7_top).
 
