@@ -657,7 +657,10 @@ top synthesizes at 4,959 um2, and the spine is
     (1.2 x 4,959 / 0.55 + 1,659) / 247.3 = 50.5 um,
 
 which the pin grid of the mirrored tiles rounds to 50.49 um. The die is
-2 x 160.27 + 50.49 + 2 x 4.54 = 380.1 um wide, 1.51 to 1 and 95,650 um2.
+2 x 160.27 + 50.49 + 2 x 4.54 = 380.1 um wide, 1.51 to 1 and 95,650 um2. A
+spine at the generator's narrowest, 46.0 um, ended global route with two
+overflows at the upper tiles' partial sum pins beside the mid channel (run
+spine46_top), so the spine stays at 55%.
 
 The mid channel is the one nearest 30 rows (8.1 um) that keeps the flipped
 tiles' pins on track, and it was 8.64 um in the trial, 1.36 um under the

@@ -244,6 +244,26 @@ mid channel. The placement density in 3-um bins over the centre (x 160 to
 .. image:: route_r11_top_centre_density.png
    :width: 45%
 
+A narrower spine
+----------------
+
+Run spine46_top tried the spine at the floorplan generator's narrowest,
+46.0 um (SPINE_WIDTH), on top of commit 999b179 with TARGET_DENSITY 0.62 in
+flow/mvu_top/floorplan.py (a trial commit not on main), from synthesis to
+global route: die 375.624 x 251.640 um (94,522 um2, 1.49:1), spine
+46.008 um. Global route used 24.14% of the resources (22.70% at 50.49 um),
+with M2 at 32.3% and M3 at 34.6%, and ended after its ten extra iterations
+with 2 overflows on M3 and the warning GRT-0115 (5 min 10 s against
+1 min 51 s). Both overflows lie in gcells of no capacity at the spine's
+edges just north of the mid channel, at x = 164.2 and 210.9 um, y = 131.1 um,
+on the partial sum nets psum_data[313] and psum_data[633] from the upper
+tiles' pins. Setup read +27.3 ps and hold +14.9 ps there (+20.1 and +15.0 ps
+at 50.49 um), with 42,313 cells and 5,877 um2. A layout that ends global
+route with overflow does not go on to detailed routing, so the narrowest
+spine does not route as the flow stands. The spine stays at 50.49 um (55%),
+which routes with no overflow; the width between them was not tried, and
+would save at most 4.5 um x 251.64 um = 1,128 um2.
+
 CI
 --
 
@@ -253,6 +273,7 @@ passed, 0 failed, in 14 min 24 s. Later commits change documents only.
 Not done in this run
 --------------------
 
-- The spine was not tried narrower than 55%.
+- The spine was tried at 46.0 um only at global route (run spine46_top,
+  above), not between 46.0 and 50.49 um.
 - Sign-off's drc check ran the deck on 203 of the top's 1,014 windows, as the
   command draws them.

@@ -468,6 +468,16 @@ router's count. A dash means that the stage was not reached.
      - 0 (22.70%)
      - 0 after 7 passes, 7 min 53 s; drc on 203 windows
      - SIGNOFF PASS at both levels; 12 of 12 own checks; flat setup +27.8 ps, hold +11.5 ps, skew 85.8 ps; 42,253 own cells, 5,867.97 um2, die 95,650 um2; release 1.2
+   * - spine46_top
+     - 999b179 with TARGET_DENSITY 0.62 (trial, not on main)
+     - mvu_top
+     - global route
+     - 0 (+27.3)
+     - 0
+     - +14.9
+     - 2 on M3 (24.14%)
+     - --
+     - spine 46.0 um, die 94,522 um2; overflow at the upper tiles' psum_data pins beside the mid channel; not routed, spine stays at 50.49 um
 
 Records:
 
@@ -511,4 +521,5 @@ Records:
 - route_r11_top.rst: release 1.2 from an empty build/, the clock balance
   against the derated tile insertion (judged first as skew_r11_top), flat
   skew 85.8 ps, both levels SIGNOFF PASS and the release run, scan_en in
-  shift mode, ports and the views against flat timing.
+  shift mode, ports, the views against flat timing, and the spine at 46 um
+  at global route (spine46_top).

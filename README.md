@@ -96,8 +96,10 @@ Seen and left open in 1.2 (runs/route_r11_top.rst):
 - The worst slew at SS is 311.5 ps against the 320-ps limit. The ECO stage
   repairs slew only where a limit is missed, because its 10% margin put
   long-wire buffers in the centre that routing could not finish.
-- The spine was sized for 55% without a narrower trial, so how much
-  narrower it could be is not known.
+- The spine stays at 55% (50.49 um). At the floorplan's narrowest,
+  46.0 um (die 94,522 um2), global route ended with 2 overflows on M3 at
+  the upper tiles' partial sum pins beside the mid channel (run
+  spine46_top, runs/route_r11_top.rst); widths between were not tried.
 - The tile's views are optimistic into a tile against flat timing (setup by
   25 to 57 ps, hold by up to 8.2 ps), and they carry no check on a tile's
   scan_en pin, so scripts/compare_views.py ends with VIEWS CHECK FAIL; flat
