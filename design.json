@@ -73,7 +73,8 @@
       "+test=sequences +seed=9",
       "+test=loads_errors",
       "+test=streams +seed=11",
-      "+test=loop_edges"
+      "+test=loop_edges",
+      "+test=reset_after_load"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps"

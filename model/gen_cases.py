@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from mvu_model import (  # noqa: E402
-    Engine, Layer, ModelError, header, packet, pack_bytes, vector_words, words_for, table_word,
+    Engine, Layer, ModelError, header, packet, pack_bytes, unpack_bytes, vector_words, words_for, table_word,
     KIND_VECTOR, KIND_WEIGHTS, KIND_SCALES, MODE_DENSE, MODE_COLUMN_SPLIT,
     FUNCTION_SIGMOID, FUNCTION_TANH, FUNCTION_IDENTITY, TILE_ROWS, PASS_ROWS, TILES,
     REG_ID, REG_CTRL, REG_STATUS, REG_LAYER_MODE, REG_LAYER_X, REG_LAYER_ROWS,
@@ -650,6 +650,131 @@ def weights_behind(case, row):
         if before.outputs[-1] != after.outputs[-1]:
             return beats
     raise ModelError("no weight words found that change the step's output")
+
+
+def program_engine(engine, layer):
+    for register, value in ((REG_LAYER_MODE, layer.mode), (REG_LAYER_X, layer.x_words),
+                            (REG_LAYER_ROWS, layer.rows), (REG_WEIGHT_BASE, layer.weight_base),
+                            (REG_SCALE_BASE, layer.scale_base)):
+        engine.write_register(register, value)
+    engine.write_register(REG_CTRL, 1)
+
+
+def losses_show(case, layer, build, new_words, old_words, vector):
+    """True if the step after a core reset changes with every non-empty set of the packet's words left old."""
+    def results(words):
+        engine = copy.deepcopy(case.engine)
+        engine.accept_packet(build(words))
+        engine.core_reset()
+        program_engine(engine, layer)
+        engine.accept_packet(vector)
+        return engine.outputs[-layer.output_words:]
+
+    reference = results(new_words)
+    for lost in range(1, 1 << len(new_words)):
+        words = [old if lost >> index & 1 else new for index, (new, old) in enumerate(zip(new_words, old_words))]
+        if results(words) == reference:
+            return False
+    return True
+
+
+def distant_byte(rng, old):
+    """A signed byte 64 to 127 away from old, on the side that has room."""
+    distance = int(rng.integers(64, 128))
+    return old + distance if old < 0 else old - distance
+
+
+def fresh_scale_word(rng, old):
+    """Two scales of 8192 or more with their biases, differing from the old word in every byte."""
+    while True:
+        word = 0
+        for half in range(2):
+            scale = int(rng.integers(8192, 32768))
+            bias = int(rng.integers(-8192, 8192)) & 0xFFFF
+            word |= (scale | (bias << 16)) << (32 * half)
+        if all((word ^ old) >> (8 * index) & 0xFF for index in range(8)):
+            return word
+
+
+def reset_and_step(case, spec, delay, vector):
+    # The wait ends at the edge that takes the last beat, and the reset then falls 3/8 of a cycle after the
+    # (delay + 1)th edge that follows it
+    case.wait_sent()
+    case.idle(delay)
+    case.op(OP_CORE_RESET, TRIGGER_NONE, label="reset")
+    case.engine.core_reset()
+    case.op(OP_CORE_RELEASE, 4, len(case.beats), len(case.expected))
+
+    # Program the layer again and run one step
+    case.program(spec, "step")
+    case.write(REG_CTRL, 1)
+    case.submit(vector)
+    case.wait_outputs()
+    case.read(REG_STEP_COUNT)
+    case.status()
+
+
+def case_reset_after_load(case):
+    rng = case.rng
+    engine = case.engine
+
+    # One dense pass of 20 rows and C = 8, so that each tile row holds one matrix row in words 252 to 259,
+    # across the bank boundary, and the rows read scale words 60 to 69
+    spec = LayerSpec(case, True, 64, PASS_ROWS, FUNCTION_IDENTITY, weight_base=252, scale_base=60)
+    layer = spec.layer
+
+    # Keep every scale at 8192 or more, so that each lost weight word moves its row's result by an LSB or more
+    spec.scale = [int(rng.integers(8192, 16385)) for _ in range(layer.matrix_rows)]
+    spec.bias = [int(rng.integers(-4096, 4096)) for _ in range(layer.matrix_rows)]
+
+    # Warm up on the old words
+    case.program(spec, "warm-up")
+    case.load(spec, most_words=8)
+    case.write(REG_CTRL, 1, "run")
+    case.submit(spec.vector())
+    case.wait_outputs()
+    case.read(REG_STEP_COUNT)
+
+    for delay, matrix_row in enumerate((1, 8, 10, 17, 4)):
+        # Send new words for one tile row, each byte 64 or more away from the old one
+        tile, tile_row, address = layer.weight_place(matrix_row, 0)
+        old_bytes = [[int(value) for value in engine.weights[tile, tile_row, (address + chunk) % 512]]
+                     for chunk in range(layer.chunks)]
+        new_bytes = [[distant_byte(rng, value) for value in values] for values in old_bytes]
+        old_words = [pack_bytes(values) for values in old_bytes]
+        new_words = [pack_bytes(values) for values in new_bytes]
+
+        # Weigh each element by 4 with the sign of its change, so that a lost word lowers the sum by 2048 or more
+        x_values = [4 if new > old else -4
+                    for new_values, old_values in zip(new_bytes, old_bytes)
+                    for new, old in zip(new_values, old_values)]
+        vector = packet(KIND_VECTOR, vector_words(x_values), start=1)
+
+        def build(words, tile=tile, tile_row=tile_row, address=address):
+            return packet(KIND_WEIGHTS, words, tile=tile, row=tile_row, address=address)
+
+        if not losses_show(case, layer, build, new_words, old_words, vector):
+            raise ModelError("a lost weight word of row %d leaves the results unchanged" % matrix_row)
+        case.submit(build(new_words), "weights d=%d" % delay)
+        reset_and_step(case, spec, delay, vector)
+
+        # Send eight new scale words, drawn again until every lost word shows in its rows' results
+        address = (layer.scale_base + delay % 3) % 256
+        old_words = [engine.scales[(address + index) % 256] for index in range(8)]
+        x_values = [int(value) for value in rng.integers(-4, 5, size=8 * layer.chunks)]
+        vector = packet(KIND_VECTOR, vector_words(x_values), start=1)
+
+        def build(words, address=address):
+            return packet(KIND_SCALES, words, address=address)
+
+        for _ in range(100):
+            new_words = [fresh_scale_word(rng, old) for old in old_words]
+            if losses_show(case, layer, build, new_words, old_words, vector):
+                break
+        else:
+            raise ModelError("no scale words found whose loss shows in the results")
+        case.submit(build(new_words), "scales d=%d" % delay)
+        reset_and_step(case, spec, delay, vector)
 
 
 def case_reg_reset(case):
@@ -1323,6 +1448,7 @@ CASES = {
     "loads_errors": (case_loads_errors, 110),
     "streams": (case_streams, 111),
     "loop_edges": (case_loop_edges, 112),
+    "reset_after_load": (case_reset_after_load, 113),
 }
 
 
