@@ -62,7 +62,8 @@
       "+test=registers",
       "+test=sequences +seed=9",
       "+test=loads_errors",
-      "+test=streams +seed=11"
+      "+test=streams +seed=11",
+      "+test=reset_after_load"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps",

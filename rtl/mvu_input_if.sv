@@ -39,6 +39,9 @@ module mvu_input_if
   output logic [7:0]   scale_address,
   output logic [63:0]  scale_data,
 
+  // a core reset waits for a received packet
+  output logic         draining,
+
   // status
   output logic         loading,
   output logic         frame_error,
@@ -85,6 +88,11 @@ module mvu_input_if
   logic         parser_loading;
   logic         push;
   logic         pop;
+
+  // drain through a core reset
+  logic [3:0]   reset_history;
+  logic         packet_received;
+  logic         flush;
 
   // header fields
   logic [3:0]   header_kind;
@@ -215,7 +223,7 @@ module mvu_input_if
   end
 
   // Skid buffer of two entries; a pop only moves the read pointer
-  assign push = in_valid && ready_q;
+  assign push = in_valid && in_ready;
   assign head_valid = entry_valid[read_slot];
   assign head_data = entry_data[read_slot];
   assign head_last = entry_last[read_slot];
@@ -233,9 +241,22 @@ module mvu_input_if
 
   assign full_next = &entry_valid_next;
 
+  // Let a packet whose last beat was taken before a core reset run on to its
+  // memory, for at most four edges of the reset: the buffer then holds at most
+  // four of its words, and the parser moves one a cycle. No beat is taken
+  // meanwhile, since push follows in_ready.
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset_n};
+  end
+
+  assign packet_received = head_valid
+                         && (head_last || (entry_valid[!read_slot] && entry_last[!read_slot] && !entry_header[!read_slot]));
+  assign draining = !reset_n && (|reset_history) && packet_received;
+  assign flush = !reset_n && !draining;
+
   // in_ready drops after each last beat and rises again once the next header may pass
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (flush) begin
       entry_valid <= 2'b00;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
@@ -281,7 +302,7 @@ module mvu_input_if
 
   // Packet parser
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (flush) begin
       state <= EXPECT_HEADER;
       packet_vector <= 1'b0;
       packet_weights <= 1'b0;
@@ -335,7 +356,7 @@ module mvu_input_if
 
   // Output slot: one word a cycle
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (flush) begin
       slot_vector <= 1'b0;
       slot_weights <= 1'b0;
       slot_scales <= 1'b0;

@@ -5,6 +5,7 @@ module mvu_regport (
   input  logic        reg_clk,
   input  logic        reg_reset_n,
   input  logic        core_reset_reg_n,
+  input  logic        scan_mode,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [9:0]  reg_addr,
@@ -39,6 +40,9 @@ module mvu_regport (
   } core_state_t;
 
   // reg_clk side
+  logic        core_reset_late_n;
+  logic        core_reset_port_n;
+  logic        output_reset_n;
   logic        port_reset_n;
   port_state_t port_state;
   logic        request;
@@ -56,8 +60,20 @@ module mvu_regport (
   logic [31:0] rdata_hold;
 
   // The port also stays in reset while the core is, and launches the
-  // waiting access again once the core is out.
-  assign port_reset_n = reg_reset_n && core_reset_reg_n;
+  // waiting access again once the core is out. core_rst_n is asynchronous to
+  // reg_clk, so the port's logic takes it two reg_clk edges after it forces
+  // reg_ack low, and no acknowledge completes at the edge at which the logic
+  // resets. reg_ack stays low until the logic has been reset. In scan test
+  // the pin acts directly.
+  mvu_sync u_core_reset_late_sync (
+    .clk      (reg_clk),
+    .data_in  (core_reset_reg_n),
+    .data_out (core_reset_late_n)
+  );
+
+  assign core_reset_port_n = scan_mode ? core_reset_reg_n : core_reset_late_n;
+  assign port_reset_n = reg_reset_n && core_reset_port_n;
+  assign output_reset_n = port_reset_n && core_reset_reg_n;
 
   // Four-phase handshake, reg_clk side
   always_ff @(posedge reg_clk) begin
@@ -175,7 +191,7 @@ module mvu_regport (
   end
 
   // Force the acknowledge low from the cycle either reset is asserted
-  assign reg_ack = ack_q & port_reset_n;
-  assign reg_rdata = rdata_q & {32{port_reset_n}};
+  assign reg_ack = ack_q & output_reset_n;
+  assign reg_rdata = rdata_q & {32{output_reset_n}};
 
 endmodule

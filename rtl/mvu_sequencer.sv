@@ -369,20 +369,22 @@ module mvu_sequencer
         bcast_valid[t] <= 1'b0;
         ctl_first[t] <= 1'b0;
         ctl_last[t] <= 1'b0;
-        ctl_write[t] <= 1'b0;
-        ctl_addr[9*t +: 9] <= 9'd0;
-        ctl_row[3*t +: 3] <= 3'd0;
       end else begin
         bcast_valid[t] <= s1_mask[t];
         ctl_first[t] <= s1_first[t];
         ctl_last[t] <= s1_last[t];
-        ctl_write[t] <= tile_write;
-        if (s1_mask[t]) begin
-          ctl_addr[9*t +: 9] <= s1_weight_address;
-        end else if (tile_write) begin
-          ctl_addr[9*t +: 9] <= weight_address;
-          ctl_row[3*t +: 3] <= weight_row;
-        end
+      end
+    end
+
+    // Pass weight writes through a core reset, which the input interface
+    // drains into them
+    always_ff @(posedge clk) begin
+      ctl_write[t] <= tile_write;
+      if (s1_mask[t]) begin
+        ctl_addr[9*t +: 9] <= s1_weight_address;
+      end else if (tile_write) begin
+        ctl_addr[9*t +: 9] <= weight_address;
+        ctl_row[3*t +: 3] <= weight_row;
       end
     end
 

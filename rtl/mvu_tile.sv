@@ -44,16 +44,17 @@ module mvu_tile
       stage_valid[0] <= 1'b0;
       stage_first[0] <= 1'b0;
       stage_last[0] <= 1'b0;
-      pin_write <= 1'b0;
     end else begin
       stage_valid[0] <= bcast_valid;
       stage_first[0] <= ctl_first;
       stage_last[0] <= ctl_last;
-      pin_write <= ctl_write;
     end
   end
 
+  // Keep weight writes through a reset, so that a packet that the top
+  // received whole before it reaches its memory
   always_ff @(posedge core_clk) begin
+    pin_write <= ctl_write;
     pin_row <= ctl_row;
     pin_address <= ctl_addr;
     pin_data <= bcast_data;

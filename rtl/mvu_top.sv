@@ -51,6 +51,7 @@ module mvu_top
   logic                   vector_write_ready;
   logic                   vector_done;
   logic                   vector_done_start;
+  logic                   write_draining;
   logic                   weight_write_valid;
   logic [1:0]             weight_tile;
   logic [2:0]             weight_row;
@@ -177,6 +178,7 @@ module mvu_top
     .scale_write          (scale_write),
     .scale_address        (scale_address),
     .scale_data           (scale_data),
+    .draining             (write_draining),
     .loading              (loading),
     .frame_error          (frame_error),
     .bad_packet           (bad_packet)
@@ -196,6 +198,7 @@ module mvu_top
     .vector_write_ready   (vector_write_ready),
     .vector_done          (vector_done),
     .vector_done_start    (vector_done_start),
+    .write_draining       (write_draining),
     .h_enable             (!cfg_dense),
     .x_words              (cfg_x_words),
     .result_valid         (result_valid),
@@ -410,6 +413,7 @@ module mvu_top
     .reg_clk          (reg_clk),
     .reg_reset_n      (reg_reset_n),
     .core_reset_reg_n (core_reset_reg_n),
+    .scan_mode        (scan_mode),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

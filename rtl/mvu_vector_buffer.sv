@@ -17,6 +17,7 @@ module mvu_vector_buffer (
   output logic        vector_write_ready,
   input  logic        vector_done,
   input  logic        vector_done_start,
+  input  logic        write_draining,
 
   // h words of an LSTM step
   input  logic        h_enable,
@@ -43,10 +44,12 @@ module mvu_vector_buffer (
   logic [6:0]  address [2];
   logic [63:0] bank_data [2];
 
-  // Loaded flag and swap
+  // Keep the bank select while a core reset drains a vector packet into the idle buffer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      active <= 1'b0;
+      if (!write_draining) begin
+        active <= 1'b0;
+      end
       idle_loaded <= 1'b0;
       idle_start <= 1'b0;
       active_start <= 1'b0;

@@ -29,6 +29,13 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.555]
 
+# The case past the bench's twelve runs: a core reset just after a weight
+# and a scale packet. It runs in the tile's bench too.
+[[extra_bench]]
+top = "mvu_tb"
+files = ["tb/mvu_tb.sv"]
+plusargs = ["+test=reset_after_load"]
+
 [[macro]]
 name = "mvu_tile"
 lef = "build/mvu_tile/abstract/mvu_tile.lef"
