@@ -295,6 +295,14 @@ def write_views(stage, arguments, inputs, flat, library_script, abstracts, run, 
                     *table,
                     "",
                 ]
+                # Carry the clear-arc setting, which write_sdc leaves out
+                if "sta_preset_clear_arcs_enabled 1" in found[f"sdc {mode}"].read_text():
+                    header += [
+                        "# Time the reset pins through the synchronizers' clear arcs, as the",
+                        "# source does. OpenSTA leaves those arcs out unless this is set.",
+                        "set ::sta_preset_clear_arcs_enabled 1",
+                        "",
+                    ]
                 relative = f"{level}/{level}_{mode}_{corner}.sdc"
                 (stage / relative).write_text(standalone_sdc(Path(f"{stem}.raw.sdc").read_text(), arrivals, header))
                 rows.append((relative, level, f"SDC, {mode}, {corner}",

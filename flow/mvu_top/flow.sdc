@@ -7,12 +7,11 @@ source $::env(PROJECT_ROOT)/flow/mvu_top/func.sdc
 # paths' hold are repaired.
 unset_case_analysis [get_ports scan_en]
 
-# Keep scan_mode at 0. With it free, core_rst_n reaches reg_rdata through
-# the reset bypass, where the 1111 ps bound on the reset pin and the 4000 ps
-# output budget leave no time at all, and timing repair spends its time on
-# that path. Design repair alone sees it free (pre_resize.tcl and
-# post_cts.tcl), so that the nets scan_mode drives meet the slew and
-# capacitance limits that sign-off's shift mode judges.
+# Keep scan_mode at 0. With it free, the reset pins reach the logic through
+# the synchronizers' bypass, and timing repair would hold those shift-mode
+# paths to the functional bounds of func.sdc. Design repair alone sees it
+# free (pre_resize.tcl and post_cts.tcl), so that the nets scan_mode drives
+# meet the slew and capacitance limits that sign-off's shift mode judges.
 
 # Scan enable, against both clocks
 set core_outside [at_mean_arrival core_clk]

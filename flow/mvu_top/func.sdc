@@ -82,16 +82,26 @@ set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[39]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[39]}]
 
 # Resets
-# Bound core_rst_n to one core_clk period. It is asynchronous and reaches
-# only reset synchronizers, which it clears at once, and through them the
-# gates that force in_ready, out_valid and reg_ack low.
+# Time the reset pins through the clear arcs of their synchronizers, which
+# OpenSTA leaves out by default. Those arcs are the only way from a pin to
+# the registers that it resets and to the outputs that it forces low.
+set ::sta_preset_clear_arcs_enabled 1
+# Bound core_rst_n to one core_clk period. If it falls at a core_clk edge,
+# every core_clk register takes the reset at the next edge, and in_ready,
+# out_valid, out_data and out_last are low by then at the receiving
+# registers, since their 555 ps output delay counts against the bound.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+# Bound core_rst_n to one reg_clk period into the register port's reg_clk
+# side, which it reaches asynchronously. reg_ack and reg_rdata are then low
+# at the receiving registers, after their 4.0 ns output delay, before the
+# port's logic takes the reset two reg_clk edges after the synchronizer.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks reg_clk]
 # Drop hold on core_rst_n because it has no clock to hold against.
 set_false_path -hold -from [get_ports core_rst_n]
-# Bound reg_rst_n to one core_clk period. It is asynchronous and reaches
-# only its reset synchronizer, which it clears at once, and through it the
-# gate that forces reg_ack low.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports reg_rst_n]
+# Bound reg_rst_n to one reg_clk period. If it falls at a reg_clk edge, the
+# register port's reg_clk side takes the reset at the next edge, and reg_ack
+# and reg_rdata are low by then at the receiving registers.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 # Drop hold on reg_rst_n because it has no clock to hold against.
 set_false_path -hold -from [get_ports reg_rst_n]
 
