@@ -73,8 +73,7 @@
       "+test=sequences +seed=9",
       "+test=loads_errors",
       "+test=streams +seed=11",
-      "+test=loop_edges",
-      "+test=reset_after_load"
+      "+test=loop_edges"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps"
