@@ -36,6 +36,12 @@ top = "mvu_tb"
 files = ["tb/mvu_tb.sv"]
 plusargs = ["+test=reset_after_load"]
 
+# Register port through a core reset in scan capture, at eight phases of core_clk
+[[extra_bench]]
+top = "scan_reset_tb"
+files = ["tests/scan_reset_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[macro]]
 name = "mvu_tile"
 lef = "build/mvu_tile/abstract/mvu_tile.lef"
