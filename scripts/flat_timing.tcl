@@ -124,6 +124,32 @@ sta::redirect_file_begin $out/paths_${mode}_$corner.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap} -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap} -digits 1
 sta::redirect_file_end
+# Report the reset pins' worst paths through their synchronizers, which the
+# integration notes turn into the time a pin may fall after its clock edge
+if {$mode eq "func"} {
+  set reset_groups [list \
+    core_rst_n "core_clk endpoints" [get_clocks core_clk] \
+    core_rst_n "in_ready and out_*" [get_ports {in_ready out_valid out_data[*] out_last}] \
+    core_rst_n "reg_clk endpoints" [get_clocks reg_clk] \
+    core_rst_n "reg_ack and reg_rdata" [get_ports {reg_ack reg_rdata[*]}] \
+    reg_rst_n "reg_clk endpoints" [get_clocks reg_clk] \
+    reg_rst_n "reg_ack and reg_rdata" [get_ports {reg_ack reg_rdata[*]}]]
+  sta::redirect_file_begin $out/reset_paths_$corner.txt
+  foreach {pin label ends} $reset_groups {
+    report_checks -from [get_ports $pin] -to $ends -path_delay max -format full -fields {slew cap} -digits 1
+  }
+  sta::redirect_file_end
+  foreach {pin label ends} $reset_groups {
+    set paths [find_timing_paths -from [get_ports $pin] -to $ends -path_delay max]
+    if {[llength $paths] == 0} {
+      error "no timed path from $pin to $label"
+    }
+    set path [lindex $paths 0]
+    puts [format "flat: reset %s to %s: slack %.1f ps at %s" $pin $label [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 puts [format "flat: result mode %s corner %s setup_ps %.1f hold_ps %.1f unconstrained %d unannotated %d" \
   $mode $corner $setup $hold $unconstrained $unannotated]
 
