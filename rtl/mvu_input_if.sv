@@ -90,7 +90,7 @@ module mvu_input_if
   logic         pop;
 
   // drain through a core reset
-  logic [3:0]   reset_history;
+  logic [4:0]   reset_history;
   logic         packet_received;
   logic         flush;
 
@@ -242,11 +242,12 @@ module mvu_input_if
   assign full_next = &entry_valid_next;
 
   // Let a packet whose last beat was taken before a core reset run on to its
-  // memory, for at most four edges of the reset: the buffer then holds at most
-  // four of its words, and the parser moves one a cycle. No beat is taken
-  // meanwhile, since push follows in_ready.
+  // memory, for at most five edges of the reset: the buffer then holds at most
+  // four of its words, the parser moves one a cycle, and an h write can hold
+  // the slot at the first edge. No beat is taken meanwhile, since push
+  // follows in_ready.
   always_ff @(posedge clk) begin
-    reset_history <= {reset_history[2:0], reset_n};
+    reset_history <= {reset_history[3:0], reset_n};
   end
 
   assign packet_received = head_valid
@@ -354,9 +355,10 @@ module mvu_input_if
     end
   end
 
-  // Output slot: one word a cycle
+  // Output slot: one word a cycle. A flush waits for a stalled vector word,
+  // which an h write held at the first edge of a reset.
   always_ff @(posedge clk) begin
-    if (flush) begin
+    if (flush && slot_free) begin
       slot_vector <= 1'b0;
       slot_weights <= 1'b0;
       slot_scales <= 1'b0;

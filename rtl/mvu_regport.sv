@@ -63,8 +63,9 @@ module mvu_regport (
   // waiting access again once the core is out. core_rst_n is asynchronous to
   // reg_clk, so the port's logic takes it two reg_clk edges after it forces
   // reg_ack low, and no acknowledge completes at the edge at which the logic
-  // resets. reg_ack stays low until the logic has been reset. In scan test
-  // the pin acts directly.
+  // resets. reg_ack stays low until the logic has been reset, and no access
+  // is launched meanwhile, since a short core reset may already be over on
+  // the core_clk side. In scan test the pin acts directly.
   mvu_sync u_core_reset_late_sync (
     .clk      (reg_clk),
     .data_in  (core_reset_reg_n),
@@ -87,13 +88,15 @@ module mvu_regport (
       rdata_q <= 32'd0;
       case (port_state)
         PORT_IDLE: begin
-          if (reg_req && !acknowledge_sync) begin
+          if (reg_req && !acknowledge_sync && core_reset_reg_n) begin
             port_state <= PORT_LAUNCH;
           end
         end
         PORT_LAUNCH: begin
-          request <= 1'b1;
-          port_state <= PORT_WAIT;
+          if (core_reset_reg_n) begin
+            request <= 1'b1;
+            port_state <= PORT_WAIT;
+          end
         end
         PORT_WAIT: begin
           if (acknowledge_sync) begin

@@ -47,7 +47,7 @@ module mvu_vector_buffer (
   // Keep the bank select while a core reset drains a vector packet into the idle buffer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      if (!write_draining) begin
+      if (!write_draining && !vector_write_valid) begin
         active <= 1'b0;
       end
       idle_loaded <= 1'b0;
