@@ -41,7 +41,8 @@ scan_in            in     40     see Scan    scan chain inputs
 scan_out           out    40     see Scan    scan chain outputs
 =================  =====  =====  ==========  ==================================================
 
-In functional use, tie scan_en and scan_mode to 0. Every output comes
+In functional use, tie scan_en and scan_mode to 0, and core_clk must run at
+least twice as fast as reg_clk. Every output comes
 straight from a register, except where a reset forces it low.
 
 Streams
@@ -72,6 +73,8 @@ Header bits   Field     Meaning
 other         reserved  write as 0
 ============  ========  =========================================================
 
+A field that the packet's kind does not use is ignored.
+
 A packet normally has ceil(W/2) payload beats. If W is odd, the upper half of
 the last beat is ignored. If in_last comes early, the packet ends there and
 only the words received are used. If it comes late, the extra beats are
@@ -79,7 +82,8 @@ accepted and dropped. Either case sets STATUS.frame_error, and a vector
 packet that ends so is still marked loaded. A packet of an unknown kind is
 accepted and dropped up to its in_last, and sets only STATUS.bad_packet,
 whatever its length. So is a packet whose header has W = 0, a vector packet
-with W over 128, and a weight packet for a row of R or more.
+with W over 128, and a weight packet for a row of R or more. A packet that is
+dropped never waits at its header.
 
 Vector packets
 ~~~~~~~~~~~~~~
@@ -191,8 +195,9 @@ and the layer registers are valid. At the start the buffers swap, the loaded
 flag is cleared, and the layer registers are sampled for the whole step.
 The step ends when its last output word has been written to the output
 queue. If the layer registers are not valid while every other condition
-holds, STATUS.config_error is set and no step starts until they are
-corrected.
+holds, STATUS.config_error is set in every cycle in which this holds, so
+writing 1 clears it only once the condition has ended, and no step starts
+until the registers are corrected.
 
 ============================  =============================================
 Layer registers are valid if  Condition
@@ -226,8 +231,11 @@ reg_ack is high for exactly one cycle, which completes the access. In that
 cycle reg_rdata holds the read data, or 0 for a write. In every other cycle
 reg_rdata is 0. Both change only at a rising edge of reg_clk, except that a
 reset forces them to 0 at once. You may drop reg_req
-after that cycle or present the next access in it. An access takes a few
-reg_clk cycles because it crosses into the core_clk domain.
+after that cycle or present the next access in it. Because an access crosses
+into the core_clk domain and back, it takes at most 7 reg_clk cycles plus 8
+core_clk cycles, from the start of the cycle in which reg_req rises to the end
+of the cycle in which reg_ack is high. At the rated clocks that is at most 8
+reg_clk cycles, counting both of those cycles.
 
 Register map
 ~~~~~~~~~~~~
@@ -260,7 +268,7 @@ Bit    STATUS field  Access  Meaning
 0      busy          RO      a step is in progress
 1      active        RO      the active vector buffer (0 or 1)
 2      loaded        RO      the idle vector buffer is loaded
-3      loading       RO      a weight or scale header has been accepted and its packet has not ended
+3      loading       RO      a weight or scale header that is not dropped has been accepted and its packet has not ended
 8      frame_error   W1C     a packet's in_last disagreed with its count
 9      bad_packet    W1C     a packet of unknown kind was dropped
 10     config_error  W1C     a step could not start on invalid layer registers
@@ -336,7 +344,9 @@ Resets
 ------
 
 core_rst_n and reg_rst_n are asynchronous and active low. Clocks run during
-reset. A reset must be held for at least 4 cycles of its clock.
+reset. A reset must be held for at least 4 cycles of its clock, and must fall
+early enough in a cycle of its clock for the outputs to be low by the end of
+that cycle (integration notes, section "Resets").
 
 While core_rst_n is low, in_ready and out_valid are low, starting in the same
 cycle in which core_rst_n falls, and the register port acknowledges no
@@ -346,15 +356,17 @@ core reset then leaves the engine as follows:
 - CTRL, LAYER_*, STATUS, counters and the PWL tables hold their reset values;
 - the output queue is empty, no step is in progress, and neither vector
   buffer is loaded;
-- a packet that was partly received is lost, and the next beat is taken as a
-  header;
+- a packet whose last beat was accepted before core_rst_n fell is written
+  whole;
+- a packet that was partly received is lost (any of its words may or may not
+  be written), and the next beat is taken as a header;
 - the weight, scale and cell memories and the vector buffer words keep their
   contents.
 
 An access that was waiting at the register port when the core reset came is
 served once the core leaves reset, against the reset values. This includes an
 access whose reg_ack was high when core_rst_n fell. reg_ack drops at once, no
-acknowledge follows until two reg_clk edges after core_rst_n rises, and the
+acknowledge follows until four reg_clk edges after core_rst_n rises, and the
 access is then made again. Until then the access is not made, and the
 registers keep their reset values. A write that the reset erased is
 therefore written again, and reg_ack reports only that second write.
@@ -362,7 +374,8 @@ therefore written again, and reg_ack reports only that second write.
 While reg_rst_n is low, reg_ack is low, starting in the same cycle in which
 reg_rst_n falls, and reg_req is ignored. The core keeps running and its
 registers keep their values. An access in flight when reg_rst_n falls is
-abandoned: a write may or may not take effect, and it is never acknowledged.
+abandoned: a write may or may not take effect, and if it does, before the
+port serves its next access. The abandoned access is never acknowledged.
 Two reg_clk edges after reg_rst_n rises, the port accepts requests again.
 
 Scan

@@ -802,8 +802,17 @@ top's chain 7, which holds the reg_clk flip-flops. scan_en reaches the
 flip-flops and clock gates of both clocks and the four tile pins. The tile
 takes it 6.0 ns after its mean clock arrival (its shift budget), so the top
 has 2.0 ns from its pin to the tile pins. Every input is driven by a
-BUFx4_ASAP7_75t_R and every output loads 5 fF. core_rst_n and reg_rst_n are
-asynchronous and go only to their reset synchronizers.
+BUFx4_ASAP7_75t_R and every output loads 5 fF.
+
+The reset pins are asynchronous and go only to their reset synchronizers.
+Each is bounded from the pin, through the synchronizers' clear arcs, to one
+period of the clock that it resets. core_rst_n gets 1,111 ps into the
+core_clk domain, which leaves 556 ps to in_ready and out_* after their 555-ps
+budget, and 10 ns into the register port's reg_clk side. reg_rst_n gets 10 ns,
+which leaves 6.0 ns to reg_ack and reg_rdata after their 4.0-ns budget. A pin
+that falls at an edge of its clock therefore reaches the logic behind each
+port by the next edge, and the outputs that it forces low are low at the
+receiving registers by then.
 
 The mean arrival depends on which registers are counted. Sign-off of the top
 counts the top's own registers, while flat timing of the top with its tiles
@@ -823,19 +832,39 @@ when the pin falls and releases after two edges of its clock. With scan_mode
 at 1 the synchronizer is bypassed, so the pin acts on the logic directly and
 the tester controls it.
 
-The reg_clk copy of core_rst_n resets the reg_clk side of the register port
-(its handshake and acknowledge registers) and gates reg_ack and reg_rdata.
-It must not be replaced by the core_clk synchronizer's output. That output
-releases on a core_clk edge, so an acknowledge that was already registered
-when the core reset came would reach reg_ack in the middle of a reg_clk
-cycle, on an untimed path, and report a write that the reset had erased.
-With the reg_clk copy, reg_ack rises only on a reg_clk edge, and an access
-cut off by a core reset is launched again once the port leaves reset.
+The reg_clk copy of core_rst_n gates reg_ack and reg_rdata at once, and
+resets the reg_clk side of the register port (its handshake and acknowledge
+registers) through a further two-flop synchronizer. It must not be replaced
+by the core_clk synchronizer's output. That output releases on a core_clk
+edge, so an acknowledge that was already registered when the core reset came
+would reach reg_ack in the middle of a reg_clk cycle, on an untimed path, and
+report a write that the reset had erased. With the reg_clk copy, reg_ack
+rises only on a reg_clk edge, and an access cut off by a core reset is
+launched again once the port leaves reset. The further synchronizer is there
+because core_rst_n can fall at any point of a reg_clk cycle. The port's
+logic takes the reset two reg_clk edges after the gate, when reg_ack is
+already low at the receiving register, and the gate stays closed until that
+logic has been reset, so that no acknowledge registered in between reaches
+the pin. Nor does the logic launch an access in between, because a short
+core reset can already be over on the core_clk side, and the access would
+then be made before the port leaves reset and again after it.
 
 The synchronizer output gates in_ready, out_valid and reg_ack directly, after
 their registers, so no transfer completes from the cycle in which a reset
-pin falls. All other logic resets synchronously from the same output,
-because ASAP7's scan flip-flop has no reset pin. Each tile gets its reset
+pin falls, if the pin falls early enough in a cycle of its clock (see "Port
+budgets"). All other logic resets synchronously from the same output,
+because ASAP7's scan flip-flop has no reset pin. The exception is the path of
+a packet's words to its memory. When a core reset comes just after a
+packet's last beat, up to four of its words are still in the input
+interface's skid buffer, its parser and its output slot, or in the tile port
+and tile pin registers, and an h write can hold a vector word in the slot for
+one edge. The input interface lets such a packet run on for at most five
+edges of the reset, while in_ready stays low, and its slot keeps a stalled
+word. The write registers of the tile ports and tile pins carry no reset,
+and the vector buffer keeps its bank select until the packet has been
+written. A core reset lasts at least six core_clk edges when core_rst_n
+falls as the integration notes require, so the input interface is cleared
+at least once before the core leaves reset. Each tile gets its reset
 from a register in the spine. Clocks run during reset, and every clock gate is
 forced open while its domain's reset is asserted, so gated registers are
 reset too. A reset held for the 4 cycles that the interface guide requires
@@ -1070,6 +1099,9 @@ core_reset        core_rst_n alone in mid-traffic. No transfer completes while i
                   A CTRL.run write is cut by a core reset, and a vector and then
                   weights follow in the first cycles after it. The step must use the
                   new weights, because run is still 0 when they arrive.
+reset_after_load  A weight packet and a scale packet, each followed 0 to 4 core_clk cycles
+                  after its last beat by a core reset. The next step reads every word of
+                  both, chosen so that any lost word changes a result.
 reg_reset         reg_rst_n alone in mid-traffic while the core runs on, and an access in
                   the first reg_clk cycle after it ends.
 registers         Reset values, reads and writes, W1C bits and unlisted addresses of the
@@ -1107,6 +1139,15 @@ loop_edges        An LSTM layer of H = 65 and X = 64 over 6 steps, whose last pa
 
 In every run the testbench also checks that reg_ack changes only at a rising
 edge of reg_clk, or falls with a reset pin.
+
+Sign-off allows twelve runs of a bench. The top's bench has twelve without
+reset_after_load, so that run is the top's extra bench, which coverage and
+mutants count, and a run of the tile's bench, which also runs on the tile's
+netlists inside the top's RTL. It is not run on the top's netlists. A second
+extra bench, scan_reset_tb, reads ID through a core reset with scan_mode at
+1, where the reset pins act on the register port directly, at eight phases
+of core_clk against reg_clk, and checks that the access takes as many
+reg_clk cycles as from idle.
 
 The workload run prints lstm_step_cycles as measured at the output stream and
 reads recurrent_loop_cycles from LOOP_CYCLES over the register port. It
