@@ -8,17 +8,18 @@ top's own logic and 4 memories. The behaviour at the pins is in the
 interface guide, and the floorplan, clocking and power plan behind these
 notes are in the specification.
 
-These notes describe release 1.2 (commit 287c155). Sign-off passed at both
-levels for its run route_r11_top (see "Open items"). Its timing, clock,
-power and scan figures come from run route_r11_top, the top routed on the
-tiles of run route_r5, and from the LEF and Liberty views written from its
-database. The tile was built again for that run with the same sign-off
-figures as route_r5, so the figures of the tile alone still name route_r5.
-The outline, pin, power grid and bump tables were read from run
-route_r11_top with scripts/integration_tables.py. Each figure stands in a
-table that names its run. Limits and budgets come from the specification
-and do not change with a run. Release 1.1 (commit 840359b, run
-route_r9_top) is described by these notes as they stand at that commit.
+These notes describe run route_r12_top (commit 80caf7a), which passed
+sign-off at both levels, and release 1.2 (commit 287c155, run
+route_r11_top) where a table names that run. The reset timing comes from
+flat timing of route_r12_top. The other timing, clock, power and scan
+figures, and the outline, pin, power grid and bump tables, were read from
+route_r11_top (the tables with scripts/integration_tables.py) and were not
+read again for route_r12_top. That run has the same floorplan scripts and
+pins, an outline 0.108 um wider (380.214 x 251.640 um) and a new netlist and
+layout. Each figure stands in a table that names its run. Limits and
+budgets come from the specification and do not change with a run. Release
+1.1 (commit 840359b, run route_r9_top) is described by these notes as they
+stand at that commit.
 
 Outline and placement
 ---------------------
@@ -355,9 +356,14 @@ that much more hold time and your outputs lose that much setup margin.
      - reg_clk
      - 4.0 ns each way
      - 4.0 ns each way
-   * - core_rst_n, reg_rst_n
+   * - core_rst_n
      - none
-     - at most 1,111 ps to the logic, no hold check
+     - from the pin, at most 1,111 ps to core_clk registers and outputs and
+       10 ns into the register port's reg_clk side, no hold check
+     - at most 6,000 ps, no hold check
+   * - reg_rst_n
+     - none
+     - from the pin, at most 10 ns, no hold check
      - at most 6,000 ps, no hold check
 
 The minimum input and output delay is 0 in every case. Every input is
@@ -628,21 +634,56 @@ clock.
    * - core_rst_n
      - 4.4 ns (4 core_clk cycles)
      - in_ready and out_valid are low from the cycle in which the pin falls,
-       and the register port acknowledges no access. The registers and PWL
-       tables return to their reset values, and the output queue, the
-       buffers' loaded flags and a partly received packet are cleared. The
-       weight, scale and cell memories and the vector buffer words keep
-       their contents.
-     - The core leaves reset two core_clk edges after the pin rises. A
-       register access that was waiting, or whose reg_ack the reset cut, is
-       made again against the reset values.
+       and the register port acknowledges no access. What the reset clears
+       and keeps, packets included, is listed in the interface guide.
+     - The core leaves reset two core_clk edges after the pin rises, and the
+       register port's logic four reg_clk edges after it. A register access
+       that was waiting, or whose reg_ack the reset cut, is made again
+       against the reset values.
    * - reg_rst_n
      - 40 ns (4 reg_clk cycles)
      - reg_ack is low from the cycle in which the pin falls and reg_req is
        ignored. The core keeps running and keeps its registers. An access in
-       flight is abandoned, and a write in it may or may not take effect.
+       flight is abandoned, as the interface guide describes.
      - The port accepts requests again two reg_clk edges after the pin
        rises.
+
+A reset pin's fall is timed from the pin, through its synchronizers' clear
+arcs, to every register that it resets and to every output that it forces
+low, against one period of the clock (the constraints set OpenSTA's
+sta_preset_clear_arcs_enabled, without which these paths are not timed).
+For the guarantees of the interface guide to hold, you must let each pin
+fall a little after a rising edge of its own clock, as your registers see
+that edge:
+
+.. list-table:: Reset timing, func mode, SS (flat timing of run route_r12_top)
+   :header-rows: 1
+   :widths: 16 34 16 34
+
+   * - Pin
+     - Must fall after a rising edge of
+     - At most
+     - Then low at your registers by the next edge
+   * - core_rst_n
+     - core_clk
+     - 46.5 ps
+     - in_ready, out_valid, out_data, out_last
+   * - reg_rst_n
+     - reg_clk
+     - 4.88 ns
+     - reg_ack, reg_rdata
+
+The figure is the least slack of the pin's paths, which are bounded as if
+the pin fell exactly at the edge. core_rst_n also resets the register port's
+reg_clk side, to which it is asynchronous. There the gate of reg_ack and
+reg_rdata closes within 1.02 ns of the fall, and the port's logic
+takes the reset only two reg_clk edges after its synchronizer, so at any
+point of a reg_clk cycle the outputs are low at your registers before that
+logic resets. An acknowledge can still be seen at the first reg_clk edge
+after core_rst_n falls, if the fall comes late in the cycle, and its read
+data may then be forced to 0 in part. If every acknowledged read must be
+exact, let core_rst_n fall only while no register access is in flight. No hold check
+applies to either pin, so the fall must not come before the edge.
 
 With scan_mode at 1 both pins act on the logic directly, without their
 synchronizers. The bench runs core_reset and reg_reset apply each reset
@@ -655,8 +696,8 @@ To start the engine after power-up:
    cycles of their clocks. Release them in either order.
 #. Write the layer registers (LAYER_MODE, LAYER_X, LAYER_ROWS, WEIGHT_BASE,
    SCALE_BASE), and the PWL tables if you do not use their reset values.
-   Registers outside the ranges of the interface guide set
-   STATUS.config_error, and no step starts.
+   No step starts while the layer registers are outside the ranges of the
+   interface guide (see STATUS.config_error there).
 #. Send the weight and scale packets. Each layer must fit the 512 words of a
    row memory pair (interface guide, section "Weight layout"), because
    nothing checks the fit.

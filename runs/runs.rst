@@ -478,6 +478,16 @@ router's count. A dash means that the stage was not reached.
      - 2 on M3 (24.14%)
      - --
      - spine 46.0 um, die 94,522 um2; overflow at the upper tiles' psum_data pins beside the mid channel; not routed, spine stays at 50.49 um
+   * - route_r12_top
+     - 80caf7a (make signoff, top from synthesis on the tile of a first run from an empty build/ at 38fa2cb); 2 h 10 min 51 s
+     - mvu_top
+     - sign-off
+     - 0 (+29.8)
+     - 0
+     - +12.1
+     - 0 (22.48%)
+     - 0 after 4 passes, 18 min 29 s
+     - SIGNOFF PASS at both levels (tile setup +31.8 ps, hold +8.3 ps); 12 of 12 own checks; flat setup +29.8 ps, hold +8.3 ps, skew 89.8 ps; 42,467 own cells, 5,911.77 um2, die 95,677 um2; reset drain and reset-pin timing
 
 Records:
 
@@ -523,3 +533,6 @@ Records:
   skew 85.8 ps, both levels SIGNOFF PASS and the release run, scan_en in
   shift mode, ports, the views against flat timing, and the spine at 46 um
   at global route (spine46_top).
+- route_r12_top.rst: a core reset that keeps a packet received whole, the
+  register port's late core reset, the reset pins timed through their
+  synchronizers' clear arcs, both levels SIGNOFF PASS.
