@@ -87,7 +87,7 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[39]}]
 # the registers that it resets and to the outputs that it forces low.
 set ::sta_preset_clear_arcs_enabled 1
 # Bound core_rst_n to one core_clk period. If it falls at a core_clk edge,
-# every core_clk register takes the reset at the next edge, and in_ready,
+# the logic behind the stream ports takes the reset at the next edge, and in_ready,
 # out_valid, out_data and out_last are low by then at the receiving
 # registers, since their 555 ps output delay counts against the bound.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
