@@ -63,7 +63,8 @@ function was cut or added to meet an estimate.
 
 ## Status
 
-Run route_r12_top (commit 80caf7a) is signed off at both levels:
+Run route_r12_top (commit 80caf7a; later commits change only documents,
+records and a comment in func.sdc) is signed off at both levels:
 `SIGNOFF_RECORD=1 make signoff` gave SIGNOFF PASS for mvu_tile and mvu_top
 with 12 of 12 own checks, and flat timing and its clock tree check passed. It rebuilt the top from
 synthesis on the tile of a first run of the same make target, which started
