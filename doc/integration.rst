@@ -688,7 +688,8 @@ applies to either pin, so the fall must not come before the edge.
 With scan_mode at 1 both pins act on the logic directly, without their
 synchronizers. The bench runs core_reset and reg_reset apply each reset
 alone in mid-traffic, and passed on the routed netlists in the sign-off run
-of route_r11_top.
+of route_r12_top. The run reset_after_load, which resets the core just after
+a weight and a scale packet, passed on the tile's netlists.
 
 To start the engine after power-up:
 
