@@ -14,5 +14,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_DIR)/post_cts.tcl
 export TILE_FLOW_SDC = $(TILE_DIR)/flow.sdc
 
+# Hold margin of the repairs after the tree and after global routing. The
+# routed tile reads about 7 ps less hold at FF than global routing
+# estimates (15 ps asked, +8.3 ps at sign-off in route_r12_top), and the
+# top and flat timing need +10 ps.
+export HOLD_SLACK_MARGIN = 22
+
 # Reports: the project's own scripts and sign-off read the results
 export SKIP_REPORT_METRICS = 1

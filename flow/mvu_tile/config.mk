@@ -46,7 +46,6 @@ export FOOTPRINT_TCL = $(WORK_HOME)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/macros.tcl
 export PDN_TCL = $(TILE_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(TILE_DIR)/post_floorplan.tcl
-export HOLD_SLACK_MARGIN = 15
 
 # Placement
 export PLACE_DENSITY = 0.60
