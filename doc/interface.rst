@@ -232,10 +232,10 @@ cycle reg_rdata holds the read data, or 0 for a write. In every other cycle
 reg_rdata is 0. Both change only at a rising edge of reg_clk, except that a
 reset forces them to 0 at once. You may drop reg_req
 after that cycle or present the next access in it. Because an access crosses
-into the core_clk domain and back, it takes at most 7 reg_clk cycles plus 8
+into the core_clk domain and back, it takes at most 8 reg_clk cycles plus 10
 core_clk cycles, from the start of the cycle in which reg_req rises to the end
-of the cycle in which reg_ack is high. At the rated clocks that is at most 8
-reg_clk cycles, counting both of those cycles.
+of the cycle in which reg_ack is high. At the rated clocks an access takes at
+most 8 reg_clk cycles, counting both of those cycles.
 
 Register map
 ~~~~~~~~~~~~
