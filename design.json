@@ -16,6 +16,7 @@
     "rtl/mvu_reduce.sv",
     "rtl/mvu_regfile.sv",
     "rtl/mvu_regport.sv",
+    "rtl/mvu_reset_gate.sv",
     "rtl/mvu_reset_sync.sv",
     "rtl/mvu_rf_64x64.sv",
     "rtl/mvu_scale_buffer.sv",

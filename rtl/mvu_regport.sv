@@ -42,6 +42,7 @@ module mvu_regport (
   // reg_clk side
   logic        core_reset_late_n;
   logic        core_reset_port_n;
+  logic        core_reset_gate_n;
   logic        output_reset_n;
   logic        port_reset_n;
   port_state_t port_state;
@@ -61,11 +62,10 @@ module mvu_regport (
 
   // The port also stays in reset while the core is, and launches the
   // waiting access again once the core is out. core_rst_n is asynchronous to
-  // reg_clk, so the port's logic takes it two reg_clk edges after it forces
-  // reg_ack low, and no acknowledge completes at the edge at which the logic
-  // resets. reg_ack stays low until the logic has been reset, and no access
-  // is launched meanwhile, since a short core reset may already be over on
-  // the core_clk side. In scan test the pin acts directly.
+  // reg_clk, so the port's logic takes it two reg_clk edges after the
+  // synchronizer, and no access is launched meanwhile, since a short core
+  // reset may already be over on the core_clk side. In scan test the pin
+  // acts directly.
   mvu_sync u_core_reset_late_sync (
     .clk      (reg_clk),
     .data_in  (core_reset_reg_n),
@@ -74,7 +74,18 @@ module mvu_regport (
 
   assign core_reset_port_n = scan_mode ? core_reset_reg_n : core_reset_late_n;
   assign port_reset_n = reg_reset_n && core_reset_port_n;
-  assign output_reset_n = port_reset_n && core_reset_reg_n;
+
+  // Let a core reset reach reg_ack and reg_rdata only while reg_clk is high.
+  // A fall in the first half of a cycle forces them low at once, and one in
+  // the second half at the next rising edge, so the force never meets a
+  // capturing register at its edge.
+  mvu_reset_gate u_core_reset_gate (
+    .clk         (reg_clk),
+    .reset_n_in  (core_reset_reg_n),
+    .reset_n_out (core_reset_gate_n)
+  );
+
+  assign output_reset_n = port_reset_n && core_reset_gate_n;
 
   // Four-phase handshake, reg_clk side
   always_ff @(posedge reg_clk) begin
@@ -193,7 +204,7 @@ module mvu_regport (
     end
   end
 
-  // Force the acknowledge low from the cycle either reset is asserted
+  // Force the outputs low while either reset is asserted
   assign reg_ack = ack_q & output_reset_n;
   assign reg_rdata = rdata_q & {32{output_reset_n}};
 

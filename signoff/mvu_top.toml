@@ -42,6 +42,12 @@ top = "scan_reset_tb"
 files = ["tests/scan_reset_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Register port through a core reset at phases of the acknowledge cycle and the five before it
+[[extra_bench]]
+top = "reg_gate_tb"
+files = ["tests/reg_gate_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[macro]]
 name = "mvu_tile"
 lef = "build/mvu_tile/abstract/mvu_tile.lef"
@@ -79,6 +85,13 @@ scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "with scan_mode at 1 the reset pins drive the logic directly, bypassing their synchronizers, so that the tester controls reset; both stay inactive while the chains shift"
+
+# Register port: the latch that lets a core reset reach reg_ack and
+# reg_rdata only while reg_clk is high
+[[allow]]
+what = "latch"
+names = ["u_regport.u_core_reset_gate.u_latch"]
+reason = "core_rst_n is asynchronous to reg_clk; the latch passes its reg_clk synchronizer's output to the gate on reg_ack and reg_rdata in the first half of each reg_clk cycle and holds it in the second, so that a core reset never changes those outputs as a register captures them"
 
 # Register port: four-phase request and acknowledge handshake
 [[crossing]]

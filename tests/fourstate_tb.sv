@@ -263,3 +263,8 @@ module ICGx1_ASAP7_75t_L (output wire GCLK, input wire CLK, input wire ENA, inpu
   always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;
   assign GCLK = CLK & enable_latch;
 endmodule
+
+// RVT latch of ASAP7, open while CLK is high
+module DHLx1_ASAP7_75t_R (output reg Q, input wire CLK, input wire D);
+  always @(CLK or D) if (CLK) Q = D;
+endmodule
