@@ -24,6 +24,8 @@ SKEW_LIMIT_PS = 100.0
 
 RESULT = re.compile(r"^flat: result mode (\w+) corner (\w+) setup_ps (\S+) hold_ps (\S+) "
                     r"unconstrained (\d+) unannotated (\d+)$")
+BYPASS = re.compile(r"^flat: reset bypass (\S+) to (\S+) outputs: (\d+) paths, first at (\S+)$")
+GATE = re.compile(r"^flat: reset gate (\S+): (?:slack (\S+) ps at (\S+) for a reset at the closing edge|no timed path$)")
 NO_PARASITICS = "NO PARASITICS: timed without wire parasitics, so these are not sign-off figures"
 
 
@@ -150,7 +152,18 @@ def run_session(arguments, mode, corner):
         raise FlatError(f"no readable result line in {shown(log)}")
     _, _, setup, hold, unconstrained, unannotated = results[0].groups()
     figures = dict(setup=float(setup), hold=float(hold), unconstrained=int(unconstrained),
-                   unannotated=int(unannotated))
+                   unannotated=int(unannotated), bypasses=[], gates=[])
+
+    # Read the reset pins' paths to the other clock's outputs, and the reset gate latches
+    if mode == "func":
+        figures["bypasses"] = [match.groups() for match in map(BYPASS.match, lines) if match]
+        if [pin for pin, _, _, _ in figures["bypasses"]] != ["core_rst_n", "reg_rst_n"]:
+            raise FlatError(f"the {mode} {corner} session gave no readable reset bypass count ({shown(log)})")
+        counted = [re.match(r"^flat: (\d+) reset gate latches$", line) for line in lines]
+        counted = [match for match in counted if match]
+        figures["gates"] = [match.groups() for match in map(GATE.match, lines) if match]
+        if len(counted) != 1 or int(counted[0].group(1)) != len(figures["gates"]):
+            raise FlatError(f"the {mode} {corner} session gave no readable reset gate timing ({shown(log)})")
     print(f"flat: {mode} {corner}: setup {figures['setup']:.1f} ps, hold {figures['hold']:.1f} ps, "
           f"{unconstrained} unconstrained endpoints, {unannotated} loaded nets without parasitics "
           f"({time.time() - start:.0f} s)", flush=True)
@@ -215,6 +228,7 @@ def main():
     timing_failures = []
     tree_failures = []
     slacks = []
+    resets = []
     clocks = []
     try:
         if not shutil.which("sta"):
@@ -237,6 +251,27 @@ def main():
                 slacks.append(f"{mode:<8}{corner:<8}{figures['setup']:>10.1f}{figures['hold']:>10.1f}"
                               f"{figures['unconstrained']:>15}{figures['unannotated']:>14}  {verdict}")
 
+                # Judge the reset pins against the other clock's outputs
+                for pin, clock, count, first in figures["bypasses"]:
+                    verdict = "pass"
+                    if int(count):
+                        verdict = "FAIL"
+                        timing_failures.append(f"{mode} {corner}: {pin} reaches {count} {clock} outputs "
+                                               f"outside a reset gate latch, first {first}")
+                    resets.append(f"{mode} {corner}: {pin} to {clock} outputs outside a reset gate latch: "
+                                  f"{count} paths  {verdict}")
+                for name, slack, endpoint in figures["gates"]:
+                    if slack is None:
+                        timing_failures.append(f"{mode} {corner}: reset gate {name} drives no timed path")
+                        resets.append(f"{mode} {corner}: reset gate {name}: no timed path  FAIL")
+                        continue
+                    verdict = "pass"
+                    if float(slack) < 0:
+                        verdict = "FAIL"
+                        timing_failures.append(f"{mode} {corner}: reset gate {name} misses by {slack} ps at {endpoint}")
+                    resets.append(f"{mode} {corner}: reset gate {name}, reset at its closing edge: slack "
+                                  f"{float(slack):.1f} ps at {endpoint}  {verdict}")
+
                 # Judge insertion delay and skew of each clock
                 if sinks.get("none"):
                     tree_failures.append(f"{mode} {corner}: {len(sinks['none'])} sinks without exactly one clock")
@@ -258,7 +293,8 @@ def main():
     timing_verdict = "FLAT TIMING FAIL" if timing_failures else "FLAT TIMING PASS"
     timing = ["Flat timing of mvu_top with its four tiles", "", *source, "",
               f"{'Mode':<8}{'Corner':<8}{'Setup ps':>10}{'Hold ps':>10}{'Unconstrained':>15}{'Unannotated':>14}",
-              *slacks, "", *[f"Failure: {failure}" for failure in timing_failures], timing_verdict, ""]
+              *slacks, "", "Reset pins against the other clock's functional outputs:", *resets, "",
+              *[f"Failure: {failure}" for failure in timing_failures], timing_verdict, ""]
     (arguments.out / "flat_timing.txt").write_text("\n".join(timing))
 
     tree_verdict = "CLOCK TREE FAIL" if tree_failures else "CLOCK TREE PASS"

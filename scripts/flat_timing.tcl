@@ -131,7 +131,6 @@ if {$mode eq "func"} {
     core_rst_n "core_clk endpoints" [get_clocks core_clk] \
     core_rst_n "in_ready and out_*" [get_ports {in_ready out_valid out_data[*] out_last}] \
     core_rst_n "reg_clk endpoints" [get_clocks reg_clk] \
-    core_rst_n "reg_ack and reg_rdata" [get_ports {reg_ack reg_rdata[*]}] \
     reg_rst_n "reg_clk endpoints" [get_clocks reg_clk] \
     reg_rst_n "reg_ack and reg_rdata" [get_ports {reg_ack reg_rdata[*]}]]
   sta::redirect_file_begin $out/reset_paths_$corner.txt
@@ -147,6 +146,59 @@ if {$mode eq "func"} {
     set path [lindex $paths 0]
     puts [format "flat: reset %s to %s: slack %.1f ps at %s" $pin $label [get_property $path slack] \
       [get_full_name [get_property $path endpoint]]]
+  }
+
+  # Count paths on which a reset pin reaches a functional output of the other
+  # clock outside a reset gate latch. Such a path forces the output at any
+  # phase of its clock, so a register that captures it can see part of the
+  # change. The latches' D to Q arcs are cut for the count.
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ DHLx*"]
+  foreach gate $gates {
+    set_disable_timing -from D -to Q $gate
+  }
+  set crossings [list \
+    core_rst_n reg_clk {reg_ack reg_rdata[*]} \
+    reg_rst_n core_clk {in_ready out_valid out_data[*] out_last}]
+  foreach {pin clock ports} $crossings {
+    set paths [find_timing_paths -from [get_ports $pin] -to [get_ports $ports] -path_delay max -unconstrained \
+      -group_path_count 1000 -endpoint_path_count 1]
+    set first none
+    if {[llength $paths] > 0} {
+      set first [get_full_name [get_property [lindex $paths 0] endpoint]]
+    }
+    puts "flat: reset bypass $pin to $clock outputs: [llength $paths] paths, first at $first"
+  }
+  foreach gate $gates {
+    unset_disable_timing -from D -to Q $gate
+  }
+
+  # Time each reset gate latch for a reset that reaches D as the latch
+  # closes, the latest that it passes on within the cycle: the worst path
+  # through Q falling is moved from its own D arrival to the closing edge.
+  # The D arrival is read from the path's report, which shows it.
+  puts "flat: [llength $gates] reset gate latches"
+  foreach gate $gates {
+    set name [get_full_name $gate]
+    set closing [get_property [get_pins $name/CLK] arrival_max_fall]
+    sta::redirect_string_begin
+    report_checks -fall_through [get_pins $name/Q] -path_delay max -digits 3
+    set text [sta::redirect_string_end]
+    set listing [open $out/reset_gate_$corner.txt w]
+    puts -nonewline $listing $text
+    close $listing
+    if {[string match "*No paths found*" $text]} {
+      puts "flat: reset gate $name: no timed path"
+      continue
+    }
+    set pattern "^\\s+\\S+\\s+(\\S+) v [string map {. \\. [ \\[ ] \\]} $name]/D "
+    if {![regexp -line {^Endpoint: (\S+)} $text -> endpoint]
+        || ![regexp -line $pattern $text -> d_arrival]
+        || ![regexp -line {^\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+      error "no readable path through the falling Q of $name (listing in $out/reset_gate_$corner.txt)"
+    }
+    set worst [expr {$slack + $d_arrival - $closing}]
+    puts [format "flat: reset gate %s: slack %.1f ps at %s for a reset at the closing edge (%.1f ps)" \
+      $name $worst $endpoint $closing]
   }
 }
 

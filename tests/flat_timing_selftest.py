@@ -75,6 +75,22 @@ def delay_clock(netlist, pin, out):
     out.write_text(text)
 
 
+def bypass_gate(netlist, out):
+    """Copy of the netlist in which a buffer from the reset gate latch's D drives the latch's loads."""
+    text = netlist.read_text()
+    header = re.search(r"^\s*DHLx\S+ +(\S+) +\(", text, re.M)
+    if not header:
+        raise SystemExit("selftest: no reset gate latch in the top's netlist\nselftest: FAIL")
+    end = text.index(";", header.start())
+    block = text[header.start():end]
+    data = re.search(r"\.D\(([^()]*)\)", block).group(1).strip()
+    output = re.search(r"\.Q\(([^()]*)\)", block)
+    lines = [" wire selftest_open;", f" {DELAY_CELL} selftest_bypass (.A({data} ), .Y({output.group(1).strip()} ));"]
+    block = block.replace(output.group(0), ".Q(selftest_open)")
+    out.write_text(text[:header.start()] + "\n".join(lines) + "\n" + block + text[end:])
+    return header.group(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the flat timing on damaged inputs; each must fail")
     parser.add_argument("--top-netlist", type=Path)
@@ -162,6 +178,14 @@ def main():
     count = slack_row(out)[2]
     print(f"selftest: unconstrained: {count} unconstrained endpoints")
     judge("unconstrained", status, [] if count >= 66 else ["the 66 stream outputs are not counted"])
+
+    # Let the reset gate latch be bypassed, so that core_rst_n reaches reg_ack
+    # and reg_rdata at any phase of reg_clk
+    latch = bypass_gate(top, WORK / "bypass.v")
+    status, output, _ = run_flat("bypass", WORK / "bypass.v", tile, *flags)
+    print(f"selftest: bypass: a buffer drives the loads of {latch} from its D")
+    judge("bypass", status, [] if re.search(r"core_rst_n reaches \d+ reg_clk outputs outside a reset gate latch", output)
+          else ["the bypass was not named"])
 
     # Ask for parasitics that do not exist
     status, output, _ = run_flat("no_spef", top, tile, "--top-spef", str(WORK / "none_{corner}.spef"),
