@@ -229,8 +229,9 @@ The register port runs on reg_clk. To make an access, raise reg_req with
 reg_write, reg_addr and reg_wdata, and hold all four until reg_ack is high.
 reg_ack is high for exactly one cycle, which completes the access. In that
 cycle reg_rdata holds the read data, or 0 for a write. In every other cycle
-reg_rdata is 0. Both change only at a rising edge of reg_clk, except that a
-reset forces them to 0 at once. You may drop reg_req
+reg_rdata is 0. Both change only at a rising edge of reg_clk, except that
+reg_rst_n forces them to 0 at once, and core_rst_n does so while reg_clk is
+high (section "Resets"). You may drop reg_req
 after that cycle or present the next access in it. Because an access crosses
 into the core_clk domain and back, it takes at most 8 reg_clk cycles plus 10
 core_clk cycles, from the start of the cycle in which reg_req rises to the end
@@ -336,8 +337,10 @@ PWL table write during a step                       rows of that step may use th
 CTRL.run cleared during a step                      the step completes; no further step starts
 W1C write and a new error of that bit, same cycle    the bit stays set
 Register access during core reset                   waits; acknowledged after the core leaves reset
-Core reset while reg_ack is high                    reg_ack falls at once; the access is served
-                                                    again after the reset
+Core reset while reg_ack and reg_clk are high       reg_ack and reg_rdata fall at once; the access
+                                                    is served again after the reset
+Core reset while reg_ack is high and reg_clk low    the access completes at the next rising edge of
+                                                    reg_clk, with its whole read data
 ==================================================  ================================================
 
 Resets
@@ -350,7 +353,7 @@ that cycle (integration notes, section "Resets").
 
 While core_rst_n is low, in_ready and out_valid are low, starting in the same
 cycle in which core_rst_n falls, and the register port acknowledges no
-access. On release, the core stays in reset for two more core_clk edges. A
+access after the first rising edge of reg_clk that follows the fall. On release, the core stays in reset for two more core_clk edges. A
 core reset then leaves the engine as follows:
 
 - CTRL, LAYER_*, STATUS, counters and the PWL tables hold their reset values;
@@ -363,13 +366,22 @@ core reset then leaves the engine as follows:
 - the weight, scale and cell memories and the vector buffer words keep their
   contents.
 
-An access that was waiting at the register port when the core reset came is
-served once the core leaves reset, against the reset values. This includes an
-access whose reg_ack was high when core_rst_n fell. reg_ack drops at once, no
-acknowledge follows until four reg_clk edges after core_rst_n rises, and the
-access is then made again. Until then the access is not made, and the
-registers keep their reset values. A write that the reset erased is
-therefore written again, and reg_ack reports only that second write.
+core_rst_n is asynchronous to reg_clk, so it reaches reg_ack and reg_rdata
+only while reg_clk is high. If core_rst_n falls while reg_clk is high, both
+drop at once. If it falls while reg_clk is low, both drop at the next rising
+edge of reg_clk, and an access whose reg_ack is high in that cycle completes
+at that edge with its whole read data, or 0 for a write. That access is the
+only one that can be acknowledged after core_rst_n falls. The core made it
+before the reset, so a write that it acknowledges is then erased by the
+reset. No other acknowledge comes until four reg_clk edges after core_rst_n
+rises.
+
+An access that was waiting at the register port when the core reset came,
+including one whose reg_ack dropped before the end of its cycle, is served
+once the core leaves reset, against the reset values. Until then the access
+is not made, and the registers keep their reset values. A write that the
+reset erased is therefore written again, and reg_ack reports only that
+second write.
 
 While reg_rst_n is low, reg_ack is low, starting in the same cycle in which
 reg_rst_n falls, and reg_req is ignored. The core keeps running and its

@@ -808,18 +808,21 @@ The reset pins are asynchronous and go only to their reset synchronizers.
 Each is bounded from the pin, through the synchronizers' clear arcs, to one
 period of the clock that it resets. core_rst_n gets 1,111 ps into the
 core_clk domain, which leaves 556 ps to in_ready and out_* after their 555-ps
-budget, and 10 ns into the register port's reg_clk side. reg_rst_n gets 10 ns,
-which leaves 6.0 ns to reg_ack and reg_rdata after their 4.0-ns budget. A pin
-that falls at an edge of its clock therefore reaches the logic behind each
-port by the next edge, and the outputs that it forces low are low at the
-receiving registers by then.
+budget, and 10 ns into the register port's reg_clk side, to which it is
+asynchronous (see "Resets and clock gating"). reg_rst_n gets 10 ns, which
+leaves 6.0 ns to reg_ack and reg_rdata after their 4.0-ns budget. A pin that
+falls at an edge of its clock therefore reaches the logic behind each port of
+that clock by the next edge, and the outputs that it forces low are low at
+the receiving registers by then.
 
 The mean arrival depends on which registers are counted. Sign-off of the top
 counts the top's own registers, while flat timing of the top with its tiles
 counts the tiles' 12,000 registers too, and with the tiles balanced on the
 middle of their own spread that mean stands about 22 ps later (run
-route_r7_top). The top's ECO stage therefore keeps 30 ps of setup slack in
-the top's own timing, so that the input budgets hold in both views.
+route_r7_top). The top's own timing at sign-off therefore keeps 30 ps of
+setup slack, so that the input budgets hold in both views. The top's ECO
+stage repairs setup to 35 ps, because it times its new wires before
+extraction.
 
 Resets and clock gating
 -----------------------
@@ -832,27 +835,46 @@ when the pin falls and releases after two edges of its clock. With scan_mode
 at 1 the synchronizer is bypassed, so the pin acts on the logic directly and
 the tester controls it.
 
-The reg_clk copy of core_rst_n gates reg_ack and reg_rdata at once, and
-resets the reg_clk side of the register port (its handshake and acknowledge
-registers) through a further two-flop synchronizer. It must not be replaced
+The reg_clk copy of core_rst_n resets the reg_clk side of the register port
+(its handshake and acknowledge registers) through a further two-flop
+synchronizer, and gates reg_ack and reg_rdata through a latch
+(mvu_reset_gate) that is open while reg_clk is high. It must not be replaced
 by the core_clk synchronizer's output. That output releases on a core_clk
 edge, so an acknowledge that was already registered when the core reset came
 would reach reg_ack in the middle of a reg_clk cycle, on an untimed path, and
 report a write that the reset had erased. With the reg_clk copy, reg_ack
 rises only on a reg_clk edge, and an access cut off by a core reset is
-launched again once the port leaves reset. The further synchronizer is there
-because core_rst_n can fall at any point of a reg_clk cycle. The port's
-logic takes the reset two reg_clk edges after the gate, when reg_ack is
-already low at the receiving register, and the gate stays closed until that
-logic has been reset, so that no acknowledge registered in between reaches
-the pin. Nor does the logic launch an access in between, because a short
-core reset can already be over on the core_clk side, and the access would
-then be made before the port leaves reset and again after it.
+launched again once the port leaves reset.
 
-The synchronizer output gates in_ready, out_valid and reg_ack directly, after
-their registers, so no transfer completes from the cycle in which a reset
-pin falls, if the pin falls early enough in a cycle of its clock (see "Port
-budgets"). All other logic resets synchronously from the same output,
+core_rst_n can fall at any point of a reg_clk cycle. A gate that it reached
+without the latch would force reg_ack and reg_rdata at any phase, and a fall
+just before a rising edge would reach a capturing register as it samples, so
+that the register could take reg_ack high with part of reg_rdata already 0.
+The latch passes a fall in the first half of the cycle at once and holds one
+in the second half until the next rising edge. The latest force therefore
+starts at the falling edge of reg_clk, half a cycle before the capture, and
+flat timing checks that it arrives in time. An acknowledge whose cycle is in
+its second half when the reset comes completes with its whole read data. It
+always belongs to an access that the core made before the reset, because the
+acknowledge crossed from the core_clk side before the fall. If an
+acknowledge is registered at the rising edge at which the latch closes the
+gate, reg_ack can show a pulse of a few picoseconds after that edge, which a
+register that captures at the next edge does not see.
+
+The port's logic takes the reset two reg_clk edges after the synchronizer,
+and the gate stays closed until that logic has been reset, so that no
+acknowledge registered in between reaches the pin. Nor does the logic launch
+an access in between, because a short core reset can already be over on the
+core_clk side, and the access would then be made before the port leaves
+reset and again after it. The launch decision reads the synchronizer's output
+directly. A fall close to a reg_clk edge can leave that decision undecided
+for one cycle, and the port's logic is reset two edges later in any case.
+
+The synchronizer outputs gate in_ready and out_valid, and for reg_rst_n also
+reg_ack, directly after their registers, so no transfer completes from the
+cycle in which a reset pin falls, if the pin falls early enough in a cycle of
+its clock (see "Port budgets"). A core reset reaches reg_ack through the
+latch above. All other logic resets synchronously from the same output,
 because ASAP7's scan flip-flop has no reset pin. The exception is the path of
 a packet's words to its memory. When a core reset comes just after a
 packet's last beat, up to four of its words are still in the input
@@ -1147,7 +1169,16 @@ netlists inside the top's RTL. It is not run on the top's netlists. A second
 extra bench, scan_reset_tb, reads ID through a core reset with scan_mode at
 1, where the reset pins act on the register port directly, at eight phases
 of core_clk against reg_clk, and checks that the access takes as many
-reg_clk cycles as from idle.
+reg_clk cycles as from idle. A third, reg_gate_tb, drops core_rst_n at 24
+phases of a reg_ack cycle, for reads of ID and LAYER_X and for writes of
+LAYER_X, and at 100 phases of the five cycles before it. A register that
+captures at each rising edge of reg_clk must see either no acknowledge or
+one with its whole read data, reg_ack and reg_rdata must never change while
+reg_clk is low, a fall in the second half of the acknowledge cycle must let
+the access complete, and every other access must be made again after the
+reset, as a read of LAYER_X shows for the writes. These benches do not run
+on netlists. The zero-delay simulation cannot show how late a fall in the
+first half of a cycle reaches the pins; flat timing measures that.
 
 The workload run prints lstm_step_cycles as measured at the output stream and
 reads recurrent_loop_cycles from LOOP_CYCLES over the register port. It

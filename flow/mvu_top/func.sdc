@@ -92,9 +92,13 @@ set ::sta_preset_clear_arcs_enabled 1
 # registers, since their 555 ps output delay counts against the bound.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 # Bound core_rst_n to one reg_clk period into the register port's reg_clk
-# side, which it reaches asynchronously. reg_ack and reg_rdata are then low
-# at the receiving registers, after their 4.0 ns output delay, before the
-# port's logic takes the reset two reg_clk edges after the synchronizer.
+# side, which it reaches asynchronously: its reg_clk synchronizer, and from
+# there the port's launch decision, the port's second synchronizer and the
+# reset gate latch. Each of them then takes a fall within a cycle of its
+# arrival. The latch passes a fall to reg_ack and reg_rdata only while reg_clk
+# is high, so no path from the pin reaches those outputs at other phases.
+# Flat timing checks that a fall which reaches the latch as it closes still
+# settles before the receiving registers capture.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks reg_clk]
 # Drop hold on core_rst_n because it has no clock to hold against.
 set_false_path -hold -from [get_ports core_rst_n]
