@@ -163,15 +163,17 @@ top-bumps: top-floorplan
 
 # ECO on the routed top (eco.tcl): clock slew, slew and capacitance with
 # scan_mode free, setup and hold, routed again only where they changed.
-# Setup keeps 30 ps, because flat timing counts the port budgets from the
-# mean arrival over the tiles' registers too, which in route_r7_top stood
-# 22 ps later than the top's own: in_valid read +17.7 ps at sign-off and
-# -4.5 ps flat. Hold keeps 12 ps, so that hold at FF stays at +10 ps or
+# Setup keeps 35 ps. Flat timing counts the port budgets from the mean
+# arrival over the tiles' registers too, which in route_r7_top stood 22 ps
+# later than the top's own (in_valid read +17.7 ps at sign-off and -4.5 ps
+# flat), so sign-off must read +30 ps or more. The ECO times its new wires
+# before extraction, and sign-off read 0.3 ps less than the ECO's +30.1 ps in
+# route_r12_top, hence 5 ps over that. Hold keeps 12 ps, so that hold at FF stays at +10 ps or
 # more at sign-off and flat, as release 1.2 asks. It writes 6_1_fill.odb of the "eco" variant; the final
 # report and the GDS of that variant follow, and every later step reads it.
 TOP_ECO_RESULTS := $(TOP)/results/asap7/mvu_top/eco
 TOP_ECO_THREADS := 12
-TOP_ECO_SETTINGS := ECO_BASE_DIR=$(TOP_RESULTS) ECO_CLOCK_SLEW_PS=50 ECO_SETUP_MARGIN_PS=30 ECO_HOLD_MARGIN_PS=12 \
+TOP_ECO_SETTINGS := ECO_BASE_DIR=$(TOP_RESULTS) ECO_CLOCK_SLEW_PS=50 ECO_SETUP_MARGIN_PS=35 ECO_HOLD_MARGIN_PS=12 \
   ECO_SLEW_MARGIN_PCT=10 ECO_ROUTE_END_ITER=30 ECO_ROUTE_ATTEMPTS=4 \
   ECO_LOG=$(TOP)/logs/asap7/mvu_top/eco/6_0_eco.log
 
