@@ -359,7 +359,7 @@ that much more hold time and your outputs lose that much setup margin.
    * - core_rst_n
      - none
      - from the pin, at most 1,111 ps to core_clk registers and outputs and
-       10 ns into the register port's reg_clk side, no hold check
+       4.0 ns into the register port's reg_clk side, no hold check
      - at most 6,000 ps, no hold check
    * - reg_rst_n
      - none

@@ -227,16 +227,18 @@ Register port
 
 The register port runs on reg_clk. To make an access, raise reg_req with
 reg_write, reg_addr and reg_wdata, and hold all four until reg_ack is high.
-reg_ack is high for exactly one cycle, which completes the access. In that
-cycle reg_rdata holds the read data, or 0 for a write. In every other cycle
-reg_rdata is 0. Both change only at a rising edge of reg_clk, except that
-reg_rst_n forces them to 0 at once, and core_rst_n does so while reg_clk is
-high (section "Resets"). You may drop reg_req
-after that cycle or present the next access in it. Because an access crosses
-into the core_clk domain and back, it takes at most 8 reg_clk cycles plus 10
-core_clk cycles, from the start of the cycle in which reg_req rises to the end
-of the cycle in which reg_ack is high. At the rated clocks an access takes at
-most 8 reg_clk cycles, counting both of those cycles.
+reg_ack is high for exactly one cycle, and the access completes at the
+rising edge of reg_clk that ends that cycle. In that cycle reg_rdata holds
+the read data, or 0 for a write. In every other cycle reg_rdata is 0. Both
+change only at a rising edge of reg_clk, except that reg_rst_n forces them to
+0 at once, and core_rst_n does so while reg_clk is high (section "Resets").
+From the edge at which the access completes you may drop reg_req or present
+the next access, but not earlier, because a core reset can still withdraw
+reg_ack within its cycle. Because an access crosses into the core_clk domain
+and back, it takes at most 8 reg_clk cycles plus 10 core_clk cycles, from the
+start of the cycle in which reg_req rises, or the next access is presented,
+to the end of the cycle in which reg_ack is high. At the rated clocks an
+access takes at most 8 reg_clk cycles, counting both of those cycles.
 
 Register map
 ~~~~~~~~~~~~

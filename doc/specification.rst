@@ -808,8 +808,11 @@ The reset pins are asynchronous and go only to their reset synchronizers.
 Each is bounded from the pin, through the synchronizers' clear arcs, to one
 period of the clock that it resets. core_rst_n gets 1,111 ps into the
 core_clk domain, which leaves 556 ps to in_ready and out_* after their 555-ps
-budget, and 10 ns into the register port's reg_clk side, to which it is
-asynchronous (see "Resets and clock gating"). reg_rst_n gets 10 ns, which
+budget, and 4.0 ns into the register port's reg_clk side, to which it is
+asynchronous. That is less than the shortest core reset, 4 core_clk cycles
+(4.44 ns), so the port's second synchronizer and its launch decision take a
+fall before the reg_clk synchronizer can release again (see "Resets and
+clock gating"). reg_rst_n gets 10 ns, which
 leaves 6.0 ns to reg_ack and reg_rdata after their 4.0-ns budget. A pin that
 falls at an edge of its clock therefore reaches the logic behind each port of
 that clock by the next edge, and the outputs that it forces low are low at

@@ -91,15 +91,18 @@ set ::sta_preset_clear_arcs_enabled 1
 # out_valid, out_data and out_last are low by then at the receiving
 # registers, since their 555 ps output delay counts against the bound.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
-# Bound core_rst_n to one reg_clk period into the register port's reg_clk
-# side, which it reaches asynchronously: its reg_clk synchronizer, and from
-# there the port's launch decision, the port's second synchronizer and the
-# reset gate latch. Each of them then takes a fall within a cycle of its
-# arrival. The latch passes a fall to reg_ack and reg_rdata only while reg_clk
-# is high, so no path from the pin reaches those outputs at other phases.
-# Flat timing checks that a fall which reaches the latch as it closes still
-# settles before the receiving registers capture.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks reg_clk]
+# Bound core_rst_n to 4.0 ns into the register port's reg_clk side, which it
+# reaches asynchronously: its reg_clk synchronizer, and from there the
+# port's launch decision, the port's second synchronizer and the reset gate
+# latch. The bound is below the shortest core reset (4 core_clk cycles,
+# 4.44 ns), so the second synchronizer takes a fall before the reg_clk
+# synchronizer can release the gate again, and the launch decision sees it
+# before the core_clk side is out of reset. The latch passes a fall to
+# reg_ack and reg_rdata only while reg_clk is high, so no path from the pin
+# reaches those outputs at other phases. Flat timing checks that a fall
+# which reaches the latch as it closes still settles before the receiving
+# registers capture.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks reg_clk]
 # Drop hold on core_rst_n because it has no clock to hold against.
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound reg_rst_n to one reg_clk period. If it falls at a reg_clk edge, the
