@@ -862,7 +862,13 @@ always belongs to an access that the core made before the reset, because the
 acknowledge crossed from the core_clk side before the fall. If an
 acknowledge is registered at the rising edge at which the latch closes the
 gate, reg_ack can show a pulse of a few picoseconds after that edge, which a
-register that captures at the next edge does not see.
+register that captures at the next edge does not see. The constraints drop
+setup from reg_clk into the latch. The release of the reg_clk synchronizer
+reaches the open latch after the rising edge, so the latch always borrows
+and would read 0 slack, while the gate's other input holds the outputs low
+for that cycle, because the port's logic stays in reset for two more edges.
+An assertion in the register port checks that the gate never opens while
+the port's logic is out of reset.
 
 The port's logic takes the reset two reg_clk edges after the synchronizer,
 and the gate stays closed until that logic has been reset, so that no

@@ -208,4 +208,14 @@ module mvu_regport (
   assign reg_ack = ack_q & output_reset_n;
   assign reg_rdata = rdata_q & {32{output_reset_n}};
 
+`ifndef SYNTHESIS
+`ifndef MVU_NO_ASSERTIONS
+  // The constraints drop setup into the reset gate latch, because the gate
+  // opens at a reg_clk edge only while the port's logic is still held in
+  // reset, which keeps the outputs low for that cycle
+  assert property (@(posedge reg_clk) disable iff (scan_mode) $rose(core_reset_gate_n) |-> !port_reset_n)
+    else $error("the reset gate opened while the register port's logic was out of reset");
+`endif
+`endif
+
 endmodule

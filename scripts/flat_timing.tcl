@@ -180,6 +180,8 @@ if {$mode eq "func"} {
   foreach gate $gates {
     set name [get_full_name $gate]
     set closing [get_property [get_pins $name/CLK] arrival_max_fall]
+    # Time the path through D again, which the constraints drop for setup
+    unset_path_exceptions -setup -from [get_clocks reg_clk] -to [get_pins $name/D]
     sta::redirect_string_begin
     report_checks -fall_through [get_pins $name/Q] -path_delay max -digits 3
     set text [sta::redirect_string_end]

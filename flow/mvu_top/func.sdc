@@ -103,6 +103,14 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 # which reaches the latch as it closes still settles before the receiving
 # registers capture.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks reg_clk]
+# Drop setup from reg_clk into the register port's reset gate latch. The
+# release of the reg_clk synchronizer reaches the open latch after the
+# rising edge, so the latch always borrows and reads 0 slack, but the gate's
+# other input holds the outputs low for that cycle: the port's logic stays in
+# reset until two edges later, as an assertion in the register port checks.
+# The latch's own launch at the rising edge is timed to the outputs, and flat
+# timing times a reset that reaches it as it closes.
+set_false_path -setup -from [get_clocks reg_clk] -to [get_pins u_regport.u_core_reset_gate.u_latch/D]
 # Drop hold on core_rst_n because it has no clock to hold against.
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound reg_rst_n to one reg_clk period. If it falls at a reg_clk edge, the
