@@ -31,6 +31,14 @@ requirements and the plan. DR-31 to DR-35 are its findings. The reviewer's
 timing convention is kept in them: the pair register takes pair 0 of unit u
 at edge P_u.
 
+DR-36 was found in the plan after run route_r12_top, from that run's flat
+timing of the reset pins. Its fix, a latch between the register port's
+reg_clk reset synchronizer and the gate on reg_ack and reg_rdata, changed
+the reset scheme, so the changed plan was reviewed again by a reviewer who
+had no part in it and was given the requirements, the plan and the register
+port's RTL. DR-37 to DR-39 are its findings, each shown by a simulation of a
+copy of the RTL.
+
 The last column names the run that covers each finding: a bench run of the
 testbench, named as in the specification, section "Verification plan", or a
 flow run, named as in the table of runs. Where no run covers a finding, it
@@ -488,3 +496,65 @@ build/ (route_r11_top is release 1.2).
        change.
      - workload: a step of 241 and a loop of 27, checked against the
        relation in "Step time".
+   * - DR-36
+     - high
+     - A read is acknowledged at reg_clk edge p, and core_rst_n falls 0.5 ns
+       before edge p + 1. The reg_clk copy of the core reset forced reg_ack
+       and reg_rdata low at once, up to 1.02 ns after the fall (flat timing
+       of route_r12_top), with up to 4.0 ns more outside. The force reaches
+       the master's registers as they capture at p + 1, which can take
+       reg_ack high with part of reg_rdata already 0, and the access is not
+       made again.
+     - The reset reaches the gate through a latch that is open while reg_clk
+       is high. A fall in the first half of a cycle acts at once, one in the
+       second half at the next rising edge, so the acknowledge under way
+       completes with its whole data. Flat timing fails on any path from
+       core_rst_n to reg_ack or reg_rdata outside such a latch, and times a
+       fall that reaches the latch as it closes.
+     - reg_gate_tb (fails on the RTL before the fix). Flat timing of the
+       routed netlists (fails on those of route_r12_top).
+   * - DR-37
+     - low
+     - A write is made by the core, and core_rst_n falls 4.9 ns after a
+       reg_clk edge and stays low for 4 core_clk cycles. With 6.5 ns from
+       the pin to the port's second synchronizer, which the 10-ns bound of
+       the constraints allowed, the reg_clk synchronizer reopens the gate
+       before the port's logic is reset, and reg_ack reports at the third
+       edge after the fall a write that the reset erased. With 8 ns to the
+       launch decision, the port launches an access that the core makes
+       before and after the reset.
+     - core_rst_n is bounded to 4.0 ns into the register port's reg_clk
+       side, below the shortest core reset of 4.44 ns (specification,
+       "Port budgets"). Routed, these paths take about 1 ns.
+     - The timing of the sign-off run and of flat timing against the
+       bound. No simulation covers it, because the fault needs delays.
+   * - DR-38
+     - low
+     - The interface guide let the master present its next access within
+       the acknowledge cycle. A core reset in the first half of that cycle
+       withdraws reg_ack, and a master that has already moved on loses the
+       access, which the guide said is made again. An access presented in
+       the acknowledge cycle also takes 9 reg_clk cycles at the rated
+       clocks, against the guide's 8.
+     - The interface guide now says that an access completes at the edge
+       that ends the acknowledge cycle, and that the next access may be
+       presented from that edge on. Presented so, it takes at most 8
+       reg_clk cycles at the rated clocks, and at most 8 reg_clk plus 10
+       core_clk cycles in general.
+     - None by a bench: the testbench and reg_gate_tb present the next
+       access after the completing edge. The reviewer measured 6 cycles
+       from an idle port and 8 from the completing edge, over 12 phases of
+       core_clk.
+   * - DR-39
+     - medium
+     - With scan_mode at 1 the reset pins bypass their synchronizers. A
+       core reset of 4 core_clk cycles that falls and rises between two
+       reg_clk edges resets the core_clk side of the port while its reg_clk
+       side, which samples the pin only at its edges, keeps waiting for the
+       acknowledge of a request that the core now ignores. The port then
+       never acknowledges again.
+     - None in the RTL; the port's scan behaviour is unchanged from release
+       1.2. The interface guide and the integration notes now require
+       core_rst_n to stay low across a rising edge of reg_clk in scan mode.
+     - None. scan_reset_tb holds the core reset for at least 6 reg_clk
+       edges.

@@ -372,8 +372,10 @@ assumed to be driven by a BUFx4_ASAP7_75t_R, and every output to drive
 the pin within 500 ps of the reference edge. An output delay of 555 ps means
 that your capture path from the pin gets 555 ps less your setup time and
 skew. Every output comes from a register, gated only by the reset
-synchronizer, and apart from the reset pins, which force the outputs low at
-once, no path runs from an input pin to an output pin. The constraints hold
+synchronizers, and apart from the reset pins, which force the outputs low,
+no path runs from an input pin to an output pin. core_rst_n reaches reg_ack
+and reg_rdata only through a latch that is open while reg_clk is high
+(section "Resets"). The constraints hold
 scan_mode constant in each mode (0 in func, 1 in shift), and scan_en at 0 in
 func. In shift, scan_en is timed from the pin against both clocks with the
 4.0 ns budget of the shift inputs. Treat both as static while the chains
@@ -633,12 +635,14 @@ clock.
      - After release
    * - core_rst_n
      - 4.4 ns (4 core_clk cycles)
-     - in_ready and out_valid are low from the cycle in which the pin falls,
-       and the register port acknowledges no access. What the reset clears
-       and keeps, packets included, is listed in the interface guide.
+     - in_ready and out_valid are low from the cycle in which the pin falls.
+       The register port completes no access after the first rising edge of
+       reg_clk that follows the fall, and at that edge only one whose
+       reg_ack was already high. What the reset clears and keeps, packets
+       included, is listed in the interface guide.
      - The core leaves reset two core_clk edges after the pin rises, and the
        register port's logic four reg_clk edges after it. A register access
-       that was waiting, or whose reg_ack the reset cut, is made again
+       that was waiting, or whose reg_ack the reset withdrew, is made again
        against the reset values.
    * - reg_rst_n
      - 40 ns (4 reg_clk cycles)
@@ -674,22 +678,29 @@ that edge:
      - reg_ack, reg_rdata
 
 The figure is the least slack of the pin's paths, which are bounded as if
-the pin fell exactly at the edge. core_rst_n also resets the register port's
-reg_clk side, to which it is asynchronous. There the gate of reg_ack and
-reg_rdata closes within 1.02 ns of the fall, and the port's logic
-takes the reset only two reg_clk edges after its synchronizer, so at any
-point of a reg_clk cycle the outputs are low at your registers before that
-logic resets. An acknowledge can still be seen at the first reg_clk edge
-after core_rst_n falls, if the fall comes late in the cycle, and its read
-data may then be forced to 0 in part. If every acknowledged read must be
-exact, let core_rst_n fall only while no register access is in flight. No hold check
-applies to either pin, so the fall must not come before the edge.
+the pin fell exactly at the edge. No hold check applies to either pin, so
+the fall must not come before the edge.
+
+core_rst_n also reaches the register port's reg_clk side, to which it is
+asynchronous, so its fall needs no relation to reg_clk. It is bounded there
+to 4.0 ns, and it reaches reg_ack and reg_rdata only through a latch that is
+open while reg_clk is high. A fall in the first half of a reg_clk cycle
+forces them low at once, and one in the second half at the next rising edge.
+The latest force comes from a fall that reaches the latch as it closes, at
+the falling edge of reg_clk. Flat timing of route_r13_top has it low at your
+registers XXX ps before they capture at the next rising edge, so the high
+phase of reg_clk may exceed half its period by up to that much. Whenever
+core_rst_n falls, your registers therefore see either no acknowledge or one
+with its whole read data, as the interface guide describes.
 
 With scan_mode at 1 both pins act on the logic directly, without their
-synchronizers. The bench runs core_reset and reg_reset apply each reset
-alone in mid-traffic, and passed on the routed netlists in the sign-off run
-of route_r12_top. The run reset_after_load, which resets the core just after
-a weight and a scale packet, passed on the tile's netlists.
+synchronizers. Hold core_rst_n low across at least one rising edge of
+reg_clk then, because a shorter core reset leaves the register port waiting
+for an acknowledge that never comes. The bench runs core_reset and reg_reset
+apply each reset alone in mid-traffic, and passed on the routed netlists in
+the sign-off run of route_r13_top. The run reset_after_load, which resets
+the core just after a weight and a scale packet, passed on the tile's
+netlists.
 
 To start the engine after power-up:
 

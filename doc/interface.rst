@@ -402,4 +402,6 @@ holds the reg_clk flip-flops and is timed on reg_clk. Every other chain is
 clocked by core_clk. The scan flip-flops
 have only an inverting output, so a chain inverts its data once for each
 flip-flop. With scan_mode at 1 the reset pins act on the logic directly,
-without their synchronizers.
+without their synchronizers. A core reset must then stay low across a
+rising edge of reg_clk. A shorter one resets the register port's core_clk
+side but not its reg_clk side, and the port then never acknowledges again.
