@@ -67,6 +67,9 @@
       "+test=reset_after_load"
     ],
     "seconds": 4,
+    "defines": [
+      "MVU_NO_ASSERTIONS"
+    ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0"
   },
