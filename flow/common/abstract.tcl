@@ -13,8 +13,9 @@
 # at every load of its table (set_load on the port, no derate: the level
 # above derates the arc), and writes the earliest arrival into the fast
 # view, which the level above reads for hold, and the latest into the slow
-# and typical views, which it reads for setup. An output with an arc and no
-# timed path stops the run.
+# and typical views, which it reads for setup. Only paths that a clock
+# launches count, since a reset pin's clear arcs reach some outputs too. An
+# output with an arc and no timed path stops the run.
 proc clocked_output_arcs {lib side} {
   set source [open $lib]
   set lines [split [read $source] "\n"]
@@ -66,7 +67,7 @@ proc clocked_output_arcs {lib side} {
     }
     foreach entry [lsort -unique $entries] {
       lassign $entry pin rf
-      set ends [find_timing_paths -path_delay $side -${rf}_to [get_ports $pin]]
+      set ends [find_timing_paths -path_delay $side -from [all_clocks] -${rf}_to [get_ports $pin]]
       if {[llength $ends] != 1} {
         error "abstract: no $side $rf path to output $pin at $load fF"
       }
