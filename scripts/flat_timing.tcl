@@ -86,9 +86,12 @@ if {$parasitics} {
 
 # Count unconstrained endpoints. In shift mode the scan flops' D pins are
 # left out: with scan_en at 1 a scan flop captures SI, so nothing on D is
-# captured while the chains shift. (A D pin fed only from a reset pin, such
-# as a reset pipeline flop's, has an arrival but no check there.)
+# captured while the chains shift. So is an endpoint that only the reset
+# pins reach, such as the register port's reset gate latch with scan_mode at
+# 1, because both pins stay high while the chains shift. (A D pin fed only
+# from a reset pin has an arrival but no check there.)
 set free_pins {}
+set reset_pins {}
 if {$mode eq "shift"} {
   foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
     dict set free_pins [get_full_name $flop]/D 1
@@ -104,15 +107,32 @@ regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text -> listed
 foreach line [split $text "\n"] {
   if {[string match "  *" $line]} {
     incr pins
-    if {![dict exists $free_pins [string trim $line]]} {
-      incr unconstrained
+    set name [string trim $line]
+    if {[dict exists $free_pins $name]} {
+      continue
     }
+    if {$mode eq "shift"} {
+      set sources {}
+      foreach path [find_timing_paths -to [get_pins $name] -unconstrained -path_delay max \
+                      -group_path_count 100 -endpoint_path_count 100] {
+        lappend sources [get_full_name [get_property $path startpoint]]
+      }
+      set sources [lsort -unique $sources]
+      if {[llength $sources] > 0 && [llength [lsearch -all -inline -not -regexp $sources {^(core_rst_n|reg_rst_n)$}]] == 0} {
+        lappend reset_pins $name
+        continue
+      }
+    }
+    incr unconstrained
   }
 }
 if {$pins != $listed} {
   error "check_setup counted $listed unconstrained endpoints but listed $pins"
 }
 puts "flat: $listed unconstrained endpoints listed, $unconstrained of them counted"
+foreach name $reset_pins {
+  puts "flat: left out as reached by the reset pins alone: $name"
+}
 set listing [open $out/unconstrained_${mode}_$corner.txt w]
 puts -nonewline $listing $text
 close $listing
