@@ -166,7 +166,10 @@ runs the top's sign-off beside the project's own
 checks: the scan shift simulation through every chain, the Vt report, the
 floorplan check, the four-state reset simulation and each check's
 self-test. Flat timing with insertion delay and skew over every sink comes
-last, since it reads both sign-off runs' netlists and parasitics. Each
+last, since it reads both sign-off runs' netlists and parasitics. It also
+fails on any path from a reset pin to the other clock's outputs outside the
+register port's reset gate latch, and times a core reset that reaches that
+latch as it closes. Each
 step's log is in build/owncheck/logs. With SIGNOFF_RECORD=1 the sign-off
 runs write their figures to runs/signoff.csv; with SIGNOFF_RELEASE=1 they
 apply the release bars and compare their figures with that record instead. `make handoff`
