@@ -525,7 +525,7 @@ build/ (route_r11_top is release 1.2).
        before and after the reset.
      - core_rst_n is bounded to 4.0 ns into the register port's reg_clk
        side, below the shortest core reset of 4.44 ns (specification,
-       "Port budgets"). Routed, these paths take about 1 ns.
+       "Port budgets"). In route_r13_top the longest of these paths takes 527 ps.
      - The timing of the sign-off run and of flat timing against the
        bound. No simulation covers it, because the fault needs delays.
    * - DR-38

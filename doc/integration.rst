@@ -8,15 +8,18 @@ top's own logic and 4 memories. The behaviour at the pins is in the
 interface guide, and the floorplan, clocking and power plan behind these
 notes are in the specification.
 
-These notes describe run route_r12_top (commit 80caf7a), which passed
-sign-off at both levels, and release 1.2 (commit 287c155, run
-route_r11_top) where a table names that run. The reset timing comes from
-flat timing of route_r12_top. The other timing, clock, power and scan
-figures, and the outline, pin, power grid and bump tables, were read from
-route_r11_top (the tables with scripts/integration_tables.py) and were not
-read again for route_r12_top. That run has the same floorplan scripts and
-pins, an outline 0.108 um wider (380.214 x 251.640 um) and a new netlist and
-layout. Each figure stands in a table that names its run. Limits and
+These notes describe run route_r13_top (layout of commit 7f31ac2, release
+bars passed at commit 8eeef16), which passed sign-off at both levels, and
+release 1.2 (commit 287c155, run route_r11_top) where a table names that run.
+The reset timing comes from flat timing of route_r13_top, and make handoff
+wrote the views from it. The other timing, clock, power and scan figures,
+and the outline, pin, power grid and bump tables, were read from
+route_r11_top and were not yet read again for route_r13_top; the integration
+tables of route_r13_top are in runs/route_r13_top_integration.txt and its
+views comparison in runs/route_r13_top_views.txt. That run has the same
+floorplan scripts and pins, an outline 0.108 um wider (380.214 x
+251.640 um) and a new netlist and layout. Each figure stands in a table that
+names its run. Limits and
 budgets come from the specification and do not change with a run. Release
 1.1 (commit 840359b, run route_r9_top) is described by these notes as they
 stand at that commit.
@@ -36,21 +39,21 @@ Coordinates are in um from the engine's lower left corner.
    * - Item
      - Value
    * - Die
-     - 380.106 x 251.640 um (1.51 to 1)
+     - 380.214 x 251.640 um (1.51 to 1)
    * - Core
-     - x 4.536 to 375.570, y 2.160 to 249.480
+     - x 4.536 to 375.678, y 2.160 to 249.480
    * - Tiles
      - 160.272 x 119.340 um each, with u_tile_0 (R0) at (4.536, 2.160),
-       u_tile_1 (MX) at (4.536, 130.140), u_tile_2 (MY) at (215.298, 2.160) and
-       u_tile_3 (R180) at (215.298, 130.140)
+       u_tile_1 (MX) at (4.536, 130.140), u_tile_2 (MY) at (215.406, 2.160) and
+       u_tile_3 (R180) at (215.406, 130.140)
    * - Spine
-     - x 164.808 to 215.298 (50.490 um)
+     - x 164.808 to 215.406 (50.598 um)
    * - Mid channel
      - y 121.500 to 130.140 (8.640 um)
    * - Last M9 strap
-     - VSS, east edge at x = 375.436, 4.670 um short of the outline
+     - VSS, east edge at x = 375.436, 4.778 um short of the outline
    * - LEF obstruction
-     - M1 to M9 up to x = 375.570, 4.536 um short of the outline
+     - M1 to M9 up to x = 375.678, 4.536 um short of the outline
 
 The engine routes its signals on M1 to M7, and M8 and M9 carry its power
 grid. Route none of your own wires over it. The LEF blocks every layer from
@@ -95,128 +98,128 @@ edge, so take each bit's position from the LEF. Positions below are the centres 
      - in
      - 1
      - south
-     - M7
-     - x 197.776
+     - M5
+     - x 190.092
    * - in_data[127:0]
      - in
      - 128
      - south
-     - M5 (67), M7 (61)
-     - x 168.588 to 211.404
+     - M5 (75), M7 (53)
+     - x 168.588 to 211.596
    * - in_last
      - in
      - 1
      - south
-     - M7
-     - x 198.800
+     - M5
+     - x 188.076
    * - in_ready
      - out
      - 1
      - south
      - M5
-     - x 197.004
+     - x 189.996
    * - out_valid
      - out
      - 1
      - south
      - M7
-     - x 182.672
+     - x 205.328
    * - out_data[63:0]
      - out
      - 64
      - south
-     - M5 (47), M7 (17)
-     - x 180.880 to 211.788
+     - M5 (38), M7 (26)
+     - x 171.468 to 207.372
    * - out_last
      - out
      - 1
      - south
      - M5
-     - x 190.476
+     - x 191.820
    * - out_ready
      - in
      - 1
      - south
      - M7
-     - x 182.544
+     - x 204.944
    * - core_rst_n
      - in
      - 1
      - south
      - M5
-     - x 188.556
+     - x 174.348
    * - reg_clk
      - in
      - 1
      - west
-     - M4
-     - y 128.172
+     - M6
+     - y 130.064
    * - reg_rst_n
      - in
      - 1
      - west
      - M6
-     - y 127.120
+     - y 127.248
    * - reg_req
      - in
      - 1
      - west
      - M6
-     - y 126.992
+     - y 124.816
    * - reg_write
      - in
      - 1
      - west
-     - M6
-     - y 127.376
+     - M4
+     - y 122.508
    * - reg_addr[9:0]
      - in
      - 10
      - west
      - M6
-     - y 121.616 to 125.840
+     - y 122.768 to 127.888
    * - reg_wdata[31:0]
      - in
      - 32
      - west
-     - M4 (31), M6 (1)
-     - y 125.964 to 130.092
+     - M6 (21), M4 (11)
+     - y 121.548 to 129.040
    * - reg_ack
      - out
      - 1
      - west
      - M6
-     - y 127.504
+     - y 129.296
    * - reg_rdata[31:0]
      - out
      - 32
      - west
      - M6
-     - y 122.256 to 126.864
+     - y 121.616 to 129.936
    * - scan_en
      - in
      - 1
      - north
      - M5
-     - x 211.980
+     - x 212.076
    * - scan_mode
      - in
      - 1
      - north
      - M5
-     - x 211.116
+     - x 211.212
    * - scan_in[39:0]
      - in
      - 40
      - north
      - M5
-     - x 164.844 to 215.148
+     - x 164.844 to 215.244
    * - scan_out[39:0]
      - out
      - 40
      - north
-     - M5
-     - x 165.420 to 215.244
+     - M5 (38), M7 (2)
+     - x 166.284 to 215.340
 
 The 199 stream and reset pins lie within the spine on the south edge, the 79
 register port pins within the mid channel on the west edge, and the 82 scan
@@ -491,13 +494,13 @@ as it was routed in route_r11_top, which is the grid that the flow draws.
      - Straps
    * - M1
      - horizontal rails of 0.018 um, 0.252 um from VDD to VSS. VDD centres at y
-       = 2.430 + 0.54 k um (k = 0 to 457), x 4.536 to 375.570. VSS centres at y
-       = 2.160 + 0.54 k um (k = 0 to 458), x 4.536 to 375.570. Clear of the
+       = 2.430 + 0.54 k um (k = 0 to 457), x 4.536 to 375.678. VSS centres at y
+       = 2.160 + 0.54 k um (k = 0 to 458), x 4.536 to 375.678. Clear of the
        tiles
    * - M2
      - horizontal rails of 0.018 um, 0.252 um from VDD to VSS. VDD centres at y
-       = 2.430 + 0.54 k um (k = 0 to 457), x 4.536 to 375.570. VSS centres at y
-       = 2.160 + 0.54 k um (k = 0 to 458), x 4.536 to 375.570. Clear of the
+       = 2.430 + 0.54 k um (k = 0 to 457), x 4.536 to 375.678. VSS centres at y
+       = 2.160 + 0.54 k um (k = 0 to 458), x 4.536 to 375.678. Clear of the
        tiles
    * - M3
      - DRCFILL patches: 4,240 of 0.09 x 0.034 um on VDD, 3,981 of 0.09 x 0.034
@@ -540,7 +543,8 @@ M9 straps of its net under the pad (flow/mvu_top/bumps.toml).
    * - Item
      - Value
    * - Pattern
-     - 11 columns by 7 rows, 35-um pitch, 16-um pads, centred on the die
+     - 11 columns by 7 rows, 35-um pitch, 16-um pads, centre offset from the
+       die centre by (-0.054, 0.000) um
    * - First site (VDD)
      - (15.053, 20.820) um. Counting columns and rows from 0 at this site, a
        site is VDD where the two numbers add to an even number
@@ -660,7 +664,7 @@ For the guarantees of the interface guide to hold, you must let each pin
 fall a little after a rising edge of its own clock, as your registers see
 that edge:
 
-.. list-table:: Reset timing, func mode, SS (flat timing of run route_r12_top)
+.. list-table:: Reset timing, func mode, SS (flat timing of run route_r13_top)
    :header-rows: 1
    :widths: 16 34 16 34
 
@@ -670,11 +674,11 @@ that edge:
      - Then low at your registers by the next edge
    * - core_rst_n
      - core_clk
-     - 46.5 ps
+     - 56.1 ps
      - in_ready, out_valid, out_data, out_last
    * - reg_rst_n
      - reg_clk
-     - 4.88 ns
+     - 5.07 ns
      - reg_ack, reg_rdata
 
 The figure is the least slack of the pin's paths, which are bounded as if
@@ -688,7 +692,7 @@ open while reg_clk is high. A fall in the first half of a reg_clk cycle
 forces them low at once, and one in the second half at the next rising edge.
 The latest force comes from a fall that reaches the latch as it closes, at
 the falling edge of reg_clk. Flat timing of route_r13_top has it low at your
-registers XXX ps before they capture at the next rising edge, so the high
+registers 133.3 ps before they capture at the next rising edge, so the high
 phase of reg_clk may exceed half its period by up to that much. Whenever
 core_rst_n falls, your registers therefore see either no acknowledge or one
 with its whole read data, as the interface guide describes.

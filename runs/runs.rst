@@ -489,6 +489,37 @@ router's count. A dash means that the stage was not reached.
      - 0 after 4 passes, 18 min 29 s
      - SIGNOFF PASS at both levels (tile setup +31.8 ps, hold +8.3 ps); 12 of 12 own checks; flat setup +29.8 ps, hold +8.3 ps, skew 89.8 ps; 42,467 own cells, 5,911.77 um2, die 95,677 um2; reset drain and reset-pin timing
 
+   * - route_r13a_top
+     - 6f35724 (make signoff, top from synthesis)
+     - mvu_top
+     - clock tree, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped after 19 min when a review showed the 10-ns core_rst_n bound into the reg_clk side too loose (DR-37)
+   * - route_r13b_top
+     - 70ca9b3 (make signoff, top from synthesis)
+     - mvu_top
+     - detailed routing, stopped
+     - 0 (+0.0 at the reset gate latch D)
+     - 0
+     - -
+     - 0
+     - -
+     - stopped: the latch borrows and reads 0.00 ps at global route; setup into it dropped with an assertion
+   * - route_r13_top
+     - 7f31ac2 (make signoff, top from synthesis on the tile of make tile-abstract at e002359); 2 h 30 min 4 s; release run at 8eeef16, 1 h 8 min 1 s
+     - mvu_top
+     - sign-off
+     - 0 (+39.1)
+     - 0
+     - +12.1
+     - 0 (22.54%)
+     - 0 after 7 passes, 19 min 24 s
+     - record run: tile gatesim (assertion from all ones) and top levels failed; release run SIGNOFF PASS at both levels (tile setup +29.5 ps, hold +10.5 ps), 12 of 12 own checks; flat setup +17.4 ps, hold +10.5 ps, skew 94.6 ps; 42,212 own cells, 5,902.44 um2; reset gate on the register port
+
 Records:
 
 - trial_r4.rst: the first synthesis and placement of both levels at
@@ -536,3 +567,6 @@ Records:
 - route_r12_top.rst: a core reset that keeps a packet received whole, the
   register port's late core reset, the reset pins timed through their
   synchronizers' clear arcs, both levels SIGNOFF PASS.
+- route_r13_top.rst: the reset gate latch on reg_ack and reg_rdata, two
+  stopped runs, the tile's hold margin and the top's ECO setup margin, both
+  levels SIGNOFF PASS under the release bars, and the hand-off views.
