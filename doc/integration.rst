@@ -8,31 +8,29 @@ top's own logic and 4 memories. The behaviour at the pins is in the
 interface guide, and the floorplan, clocking and power plan behind these
 notes are in the specification.
 
-These notes describe run route_r13_top (layout of commit 7f31ac2, release
-bars passed at commit 8eeef16), which passed sign-off at both levels, and
-release 1.2 (commit 287c155, run route_r11_top) where a table names that run.
-The reset timing comes from flat timing of route_r13_top, and make handoff
-wrote the views from it. The other timing, clock, power and scan figures,
-and the outline, pin, power grid and bump tables, were read from
-route_r11_top and were not yet read again for route_r13_top; the integration
-tables of route_r13_top are in runs/route_r13_top_integration.txt and its
-views comparison in runs/route_r13_top_views.txt. That run has the same
-floorplan scripts and pins, an outline 0.108 um wider (380.214 x
-251.640 um) and a new netlist and layout. Each figure stands in a table that
-names its run. Limits and
-budgets come from the specification and do not change with a run. Release
-1.1 (commit 840359b, run route_r9_top) is described by these notes as they
-stand at that commit.
+These notes describe run route_r13_top, which rebuilt both levels: the top
+at commit 7f31ac2 and the tile at commit e002359, whose tile inputs equal
+those of 7f31ac2. Its sign-off at commit 7f31ac2 failed on the tile's
+gate-level simulation and on one shift-mode endpoint of flat timing, and a
+release run at commit 8eeef16 reused its build and passed sign-off at both
+levels and the release bars (section "Open items"). The hand-off views were written from it. Every measured figure and
+table below was read from route_r13_top, tile included, and names that run.
+Where a sentence compares, it names release 1.2 (commit 287c155, run
+route_r11_top). Limits and budgets come from the specification and do not
+change with a run. Release 1.1 (commit 840359b, run route_r9_top) is
+described by these notes as they stand at that commit.
 
 Outline and placement
 ---------------------
 
-The outline of release 1.2 was fixed when RTL freeze was declared again for
-that release, and it holds for route_r11_top. Release 1.1 (route_r9_top) had
-an outline of 397.764 x 251.640 um, so the engine is now 17.658 um narrower.
-Coordinates are in um from the engine's lower left corner.
+The outline of release 1.2 (380.106 x 251.640 um) was fixed when RTL freeze
+was declared again for that release. Run route_r13_top is 0.108 um wider,
+because its spine is 50.598 um wide against 50.490 um. Release 1.1
+(route_r9_top) had an outline of 397.764 x 251.640 um, so the engine is now
+17.550 um narrower. Coordinates are in um from the engine's lower left
+corner.
 
-.. list-table:: Outline (database and LEF of run route_r11_top)
+.. list-table:: Outline (database and LEF of run route_r13_top)
    :header-rows: 1
    :widths: 25 75
 
@@ -58,7 +56,7 @@ Coordinates are in um from the engine's lower left corner.
 The engine routes its signals on M1 to M7, and M8 and M9 carry its power
 grid. Route none of your own wires over it. The LEF blocks every layer from
 M1 to M9 over the core and the west, south and north margins, but its
-obstruction ends at the east edge of the core, x = 375.570 um, 4.536 um
+obstruction ends at the east edge of the core, x = 375.678 um, 4.536 um
 short of the outline. The last VSS strap on M9 ends just inside it, at
 x = 375.436 um. Block the strip east of the core in your own floorplan as
 well.
@@ -66,7 +64,7 @@ well.
 The chip's clock spine reaches the engine only at its southwest corner, and
 the slot is shared with the neighbouring engine. Place the engine so that
 core_clk lands on the slot. If you mirror the neighbour (MY), its clock pin
-comes to its southeast corner at x = 372.538 to 372.666 um, 7.504 um from
+comes to its southeast corner at x = 372.646 to 372.774 um, 7.504 um from
 its east edge.
 
 Pins
@@ -78,7 +76,7 @@ Every signal pin but core_clk is a small rectangle at the die edge, of
 0.128 um on M6 and M7. The bits of a bus are not in bit order along the
 edge, so take each bit's position from the LEF. Positions below are the centres of the pin shapes.
 
-.. list-table:: Signal pins (LEF of run route_r11_top)
+.. list-table:: Signal pins (LEF of run route_r13_top)
    :header-rows: 1
    :widths: 22 7 7 12 16 36
 
@@ -261,53 +259,58 @@ pin.
      - Value
      - Run
    * - Insertion delay, latest sink (SS)
-     - 478.5 ps
-     - route_r11_top
+     - 512.2 ps
+     - route_r13_top
    * - Earliest sink (SS)
-     - 392.7 ps
-     - route_r11_top
-   * - Skew over all 15,162 core_clk sinks (SS)
-     - 85.8 ps
-     - route_r11_top
+     - 417.6 ps
+     - route_r13_top
+   * - Skew over all 15,166 core_clk sinks (SS)
+     - 94.6 ps
+     - route_r13_top
    * - Sinks by level (SS)
-     - top 402 to 478 ps, tiles 393 to 477 ps
-     - route_r11_top
+     - top 418 to 487 ps, tiles 424 to 512 ps
+     - route_r13_top
    * - Latest sink and skew (FF)
-     - 318.6 ps, 66.4 ps
-     - route_r11_top
+     - 342.4 ps, 79.1 ps
+     - route_r13_top
    * - Mean arrival at the top's registers, midway between early and late
        (SS, TT, FF)
-     - 407.4, 310.1, 256.1 ps
-     - route_r11_top
+     - 424.7, 323.0, 266.2 ps
+     - route_r13_top
    * - Spread of the 352 core_clk port registers about that mean (SS)
-     - 17.6 ps (limit 55.6 ps)
-     - route_r11_top
+     - 18.4 ps (limit 55.6 ps)
+     - route_r13_top
    * - Worst clock slew (TT)
-     - 38.6 ps, no pin over the limit
-     - route_r11_top
+     - 48.7 ps, no pin over the limit
+     - route_r13_top
    * - Tile insertion, tile clock pin to latest sink (SS)
-     - 275 ps
-     - route_r5
-   * - reg_clk, 87 sinks (SS)
-     - 203.6 to 216.6 ps, skew 13.0 ps
-     - route_r11_top
+     - 282.3 ps
+     - route_r13_top
+   * - reg_clk, 90 sinks (SS)
+     - 247.5 to 306.5 ps, skew 59.0 ps
+     - route_r13_top
    * - reg_clk mean arrival at the registers (SS, TT, FF)
-     - 197.2, 152.6, 128.6 ps
-     - route_r11_top
+     - 248.8, 188.5, 156.3 ps
+     - route_r13_top
 
 Insertion, skew and the sinks by level come from flat timing of the top with
 its four tiles, with the netlists and parasitics of both levels from the
-sign-off runs of route_r11_top. The mean arrival, the port register spread
-and the clock slew come from the clock check of the top's sign-off run.
+sign-off runs of route_r13_top. The latest and the earliest sink at SS are
+both registers (u_tile_3/chunk[1] and u_sequencer.ctl_addr[14]). The mean
+arrival, the port register spread and the clock slew come from the clock
+check of the top's sign-off run. The tile's insertion is the late arrival
+in a timing session of the tile's routed netlist and parasitics with its
+sign-off constraints, derate included.
 
 The Liberty models of the top also carry clock tree path arcs on both
 clocks, timed over every sink without derate, each tile's own insertion
-added at its clock pin. For core_clk rising they run from 334.1 to 431.1 ps
-at SS, 267.6 to 340.7 ps at TT and 224.0 to 293.4 ps at FF; for reg_clk
-rising from 147.5 to 166.5 ps at SS, 122.7 to 137.8 ps at TT and 107.3 to
-120.8 ps at FF (route_r11_top; the falling edges are in the Liberty). The
-flat figures above are derated by 5% and lie above them. For sign-off of
-the chip, time the clock from the netlists and SPEF of both levels.
+added at its clock pin. For core_clk rising they run from 359.8 to 459.8 ps
+at SS, 281.1 to 368.0 ps at TT and 234.9 to 316.3 ps at FF. For reg_clk
+rising they run from 174.7 to 235.4 ps at SS, 143.2 to 197.4 ps at TT and
+123.6 to 174.5 ps at FF (route_r13_top, and the falling edges are in the
+Liberty). The flat figures above are derated by 5% and lie above them. For
+sign-off of the chip, time the clock from the netlists and SPEF of both
+levels.
 
 reg_clk runs at 100 MHz and is asynchronous to core_clk, so you may take it
 from any source. Its pin is in the west group, and the engine buffers it with
@@ -319,7 +322,7 @@ Port timing
 Every port budget counts from the mean clock arrival at the top's
 registers, not from the clock pin. Your registers that drive the inputs and
 capture the outputs must therefore be clocked at the same time as the
-engine's, that is at the clock pin plus the mean arrival above (407.4 ps at
+engine's, that is at the clock pin plus the mean arrival above (424.7 ps at
 SS). If you clock them from the slot without that delay, your inputs need
 that much more hold time and your outputs lose that much setup margin.
 
@@ -393,65 +396,66 @@ shift.
      - Hold, FF
      - Run
    * - in_valid
-     - +35.6 ps
-     - +22.5 ps
-     - route_r11_top
+     - +47.6 ps
+     - +24.5 ps
+     - route_r13_top
    * - in_data
-     - +77.9 ps
-     - +22.5 ps
-     - route_r11_top
+     - +56.0 ps
+     - +24.9 ps
+     - route_r13_top
    * - in_last
-     - +275.9 ps
-     - +33.5 ps
-     - route_r11_top
+     - +196.7 ps
+     - +30.4 ps
+     - route_r13_top
    * - out_ready
-     - +40.9 ps
-     - +20.4 ps
-     - route_r11_top
+     - +39.8 ps
+     - +30.3 ps
+     - route_r13_top
    * - in_ready
-     - +189.3 ps
-     - +73.6 ps
-     - route_r11_top
+     - +118.7 ps
+     - +67.8 ps
+     - route_r13_top
    * - out_valid, out_data, out_last
-     - +129.8 ps
-     - +55.4 ps
-     - route_r11_top
+     - +121.7 ps
+     - +51.8 ps
+     - route_r13_top
    * - reg_req, reg_write, reg_addr, reg_wdata
-     - +4,827.2 ps
-     - +68.9 ps
-     - route_r11_top
+     - +5,005.6 ps
+     - +26.0 ps
+     - route_r13_top
    * - reg_ack, reg_rdata
-     - +4,779.5 ps
-     - +149.1 ps
-     - route_r11_top
+     - +4,926.8 ps
+     - +154.1 ps
+     - route_r13_top
    * - scan_in[38:0], scan_out[38:0]
-     - +127.3 ps
-     - +21.0 ps
-     - route_r11_top
+     - +155.1 ps
+     - +19.3 ps
+     - route_r13_top
    * - scan_in[39], scan_out[39] (reg_clk chain)
-     - +5,405.2 ps
-     - +18.6 ps
-     - route_r11_top
+     - +5,474.8 ps
+     - +28.7 ps
+     - route_r13_top
 
 These slacks were read with the sign-off run's netlist, parasitics and
-constraints of route_r11_top, in an OpenSTA session set up as that run's
-timing step sets it up. in_valid has the least setup slack at SS
-(+35.6 ps), and out_ready has less than 60 ps, so treat their 500-ps budget
-as exact. Flat timing of the top with its tiles reads the same in_valid
-path at +27.8 ps, because it counts the budget from the mean arrival over
-all 15,162 sinks, about 9 ps later than the mean at the top's own registers.
+constraints of route_r13_top, in an OpenSTA session set up as that run's
+timing step sets it up. out_ready has the least setup slack at SS
+(+39.8 ps), and in_valid and in_data have less than 60 ps, so treat their
+500-ps budget as exact. Flat timing of the top with its tiles reads the same
+out_ready path at +17.4 ps, because it counts the budget from the mean
+arrival over all 15,166 sinks, about 20 ps later than the mean at the top's
+own registers. The output rows leave out the paths from the reset pins,
+which section "Resets" gives.
 Once you have the views, time the ports with the netlist and SPEF instead of
 the budgets.
 
-In shift mode the same kind of session times scan_en from its pin: 6,435
-endpoints at SS and 6,431 at FF, none violated. The tiles' scan_en pins have
-+1,557.2 ps at SS against their 6-ns bound (u_tile_0, the worst), the worst
-register endpoint +4,482.7 ps, and the worst hold +30.3 ps at FF.
+In shift mode the same kind of session times scan_en from its pin: 6,471
+endpoints at SS and 6,467 at FF, none violated. The tiles' scan_en pins have
++1,655.2 ps at SS against their 6-ns bound (u_tile_0, the worst), the worst
+register endpoint +4,508.2 ps, and the worst hold +30.3 ps at FF.
 
-Most inputs present at most 2.1 fF, but the clocks, scan_mode, some of the
-in_data pins and some of the scan_in pins present more. Size your drivers
-for the loads below, because the budgets assume a BUFx4_ASAP7_75t_R on every
-input.
+Most inputs present at most 3.5 fF, but the clocks, scan_mode and some of
+the scan_in pins present more. Size your drivers for the loads below,
+because the budgets assume a BUFx4_ASAP7_75t_R on every input.
 
 .. list-table:: Input pin capacitance at SS
    :header-rows: 1
@@ -461,21 +465,21 @@ input.
      - Capacitance
      - Run
    * - scan_in[39:0]
-     - 0.9 to 19.0 fF
-     - route_r11_top
+     - 0.8 to 21.2 fF
+     - route_r13_top
    * - reg_clk, core_clk, scan_mode
-     - 26.9, 11.2, 13.3 fF
-     - route_r11_top
+     - 40.2, 11.2, 4.9 fF
+     - route_r13_top
    * - in_data[127:0]
-     - 0.7 to 3.5 fF
-     - route_r11_top
+     - 0.7 to 2.5 fF
+     - route_r13_top
    * - reg_rst_n
-     - 3.5 fF
-     - route_r11_top
+     - 2.9 fF
+     - route_r13_top
    * - in_valid, in_last, out_ready, reg_req, reg_write, reg_addr, reg_wdata,
        scan_en, core_rst_n
-     - at most 2.1 fF
-     - route_r11_top
+     - at most 3.5 fF
+     - route_r13_top
 
 The figures are the pin capacitances of the top's slow Liberty model.
 
@@ -484,9 +488,9 @@ Power
 
 The engine has one supply, VDD, and its ground, VSS. Its supply pins are the
 M9 straps, where the flip-chip bumps land. The table gives the top's grid
-as it was routed in route_r11_top, which is the grid that the flow draws.
+as it was routed in route_r13_top, which is the grid that the flow draws.
 
-.. list-table:: Top's power grid (database of run route_r11_top)
+.. list-table:: Top's power grid (database of run route_r13_top)
    :header-rows: 1
    :widths: 20 80
 
@@ -536,7 +540,7 @@ The engine is fed from bumps on a 35-um checkerboard with 16-um pads, VDD and
 VSS alternating. Each bump is given to sign-off as a patch of points on the
 M9 straps of its net under the pad (flow/mvu_top/bumps.toml).
 
-.. list-table:: Bump sites (flow/mvu_top/bumps.toml, read by the sign-off run of route_r11_top)
+.. list-table:: Bump sites (flow/mvu_top/bumps.toml, read by the sign-off run of route_r13_top)
    :header-rows: 1
    :widths: 35 65
 
@@ -558,9 +562,9 @@ M9 straps of its net under the pad (flow/mvu_top/bumps.toml).
 Place every engine so that the chip's bumps fall on these sites with VDD on
 VDD. Between two engines the offset must be a multiple of 35 um in x and in
 y, with an even total number of pitches, because a shift by one pitch swaps
-VDD and VSS. The pattern is symmetric about both centre lines of the die, and
-the straps mirror with the engine, so a mirrored or rotated engine keeps
-every bump on a strap of its net.
+VDD and VSS. The pattern is centred on the die to within 0.054 um, and the
+straps mirror with the engine, so a mirrored or rotated engine keeps every
+bump on a strap of its net.
 
 Static IR drop must be at most 3% of the supply on each rail, counted from
 the bumps to the cells. The drops of the top and the tiles add, so the
@@ -600,21 +604,21 @@ run.
      - Value
      - Run
    * - Tile static drop, VDD and VSS
-     - 0.41% (2.84 mV), 0.39% (2.71 mV)
-     - route_r5
+     - 0.46% (3.20 mV), 0.40% (2.82 mV)
+     - route_r13_top
    * - Top static drop, VDD and VSS
-     - 1.45% (10.2 mV), 1.14% (7.96 mV), worst in u_tile_0 at
+     - 1.45% (10.2 mV), 1.14% (7.97 mV), worst in u_tile_0 at
        (84.672, 60.837 um) and (84.672, 60.453 um)
-     - route_r11_top
+     - route_r13_top
    * - Tile power, workload at TT
-     - 60.7 mW, of which 55.5 mW in the memories
-     - route_r5
+     - 60.8 mW, of which 55.5 mW in the memories
+     - route_r13_top
    * - Top power, workload at TT
-     - 271.7 mW, of which 264.4 mW in macros; the top's own standard cells
-       7.3 mW (sum of the power check's per-instance figures)
-     - route_r11_top
+     - 272.2 mW, of which 264.7 mW in macros; the top's own standard cells
+       7.5 mW (sum of the power check's per-instance figures)
+     - route_r13_top
 
-The top's power counts each tile at the 60.71 mW of its own run, so it is
+The top's power counts each tile at the 60.76 mW of its own run, so it is
 the engine's total for the workload. The drops of the top and the tile come
 from separate analyses, and no run has analysed the two levels together.
 Added, they stay within the engine's 3% on both rails.
@@ -732,7 +736,7 @@ scan_in and scan_out are paired by bit. Each tile has eight chains of its
 own, stitched by location after placement, and the top has eight, whose
 core_clk chains are ordered along the clock tree.
 
-.. list-table:: Scan chains (scan shift simulation of run route_r11_top, tiles of route_r5)
+.. list-table:: Scan chains (scan shift simulation of run route_r13_top)
    :header-rows: 1
    :widths: 20 40 15 25
 
@@ -751,7 +755,7 @@ core_clk chains are ordered along the clock tree.
    * - 32, 33, 35, 37
      - top chains 0, 1, 3 and 5
      - core_clk
-     - 892
+     - 893
    * - 34, 36, 38
      - top chains 2, 4 and 6
      - core_clk
@@ -759,27 +763,27 @@ core_clk chains are ordered along the clock tree.
    * - 39
      - top chain 7
      - reg_clk
-     - 83
+     - 85
 
-That is 2,217 scan flip-flops in each tile and 6,330 in the top, 15,198 in
+That is 2,217 scan flip-flops in each tile and 6,336 in the top, 15,204 in
 all. The longest chain takes 893 shift cycles, 8.93 us at 100 MHz. The
-simulation of route_r11_top flushed all 40 chains with every flip-flop seen
-in place. In shift mode the sign-off run of route_r11_top found +773.2 ps of
-setup slack at SS and +12.1 ps of hold slack at FF. The scan flip-flops
-have only an inverting output, so a chain inverts its data once for each
-flip-flop, and your patterns must allow for it. Hold core_rst_n and reg_rst_n high during shift, because with scan_mode
-at 1 they act on the logic directly. The order of each chain is in the
-netlist.
+simulation of route_r13_top flushed all 40 chains with every flip-flop seen
+in place. In shift mode the sign-off run of route_r13_top found +770.2 ps of
+setup slack at SS and +12.1 ps of hold slack at FF. The scan flip-flops have
+only an inverting output, so a chain inverts its data once for each
+flip-flop, and your patterns must allow for it. Hold core_rst_n and
+reg_rst_n high during shift, because with scan_mode at 1 they act on the
+logic directly. The order of each chain is in the netlist.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff, one folder for
-each level. The views are those of run route_r11_top with the tile of
-route_r5. You need the tile's netlist and parasitics as well as the top's,
-because the top netlist instantiates mvu_tile four times. The constraint
-files source sdc.tcl of the signoff tool, which computes the budgets'
-reference from the clock tree, so keep that file beside them.
+each level. The views are those of run route_r13_top, tile included. You
+need the tile's netlist and parasitics as well as the top's, because the top
+netlist instantiates mvu_tile four times. The constraint files source
+sdc.tcl of the signoff tool, which computes the budgets' reference from the
+clock tree, so keep that file beside them.
 
 ===========  ===========================================================================
 View         Content
@@ -806,36 +810,47 @@ are estimates at every corner:
 - setup and hold slack on every path into or out of a memory, in the tiles
   and in the top (the constraints derate the memories by 10% instead of 5%
   for this reason);
-- the skew of 85.8 ps, whose earliest sink is a tile memory's clock pin;
 - every power and IR drop figure above.
 
-The port slacks, the insertion delay of 478.5 ps (latest sink a register)
-and the scan figures touch no memory.
+The port slacks, the insertion delay of 512.2 ps and the skew of 94.6 ps
+(latest and earliest sink both registers) and the scan figures touch no
+memory.
 
 Open items
 ----------
 
-Both levels pass sign-off in one ``SIGNOFF_RECORD=1 make signoff`` run
-from an empty build/ (route_r11_top, commit df530a2), and every project
-check passes with them. Both also pass under the release bars (commit
-287c155), and this is release 1.2. Sign-off's drc check ran the kit's deck
-on 203 of the top's 1,014 windows, as the command draws them.
+The record run of route_r13_top (``SIGNOFF_RECORD=1 make signoff`` at commit
+7f31ac2) did not pass sign-off. The tile's gate-level simulation failed
+from its all-ones start in every bench run, because the register port's
+assertion on the reset gate fired before any reset had been seen, and the
+top's check of the levels below failed with it. Every other sign-off check
+passed at both levels. Flat timing failed in shift mode on one unconstrained
+endpoint, the D pin of the reset gate latch
+(u_regport.u_core_reset_gate.u_latch), which only core_rst_n reaches with
+scan_mode at 1. Neither touches the layout. The tile's bench runs without
+those assertions from commit 1b27b9f on, and flat timing leaves such
+endpoints out from commit 967b169 on. ``SIGNOFF_RELEASE=1 make signoff`` at
+commit 8eeef16 then reused the build of route_r13_top and passed at both
+levels, flat timing included. Release 1.2 (route_r11_top) passed in the same
+way at commit 287c155. Sign-off's drc check ran the kit's deck on 203 of the
+top's 1,014 windows, as the command draws them.
 
-Flat timing of the top with its four tiles passes in both modes, with setup
-+27.8 ps at SS and hold +11.5 ps at FF. It reads the input budgets about
-9 ps tighter than sign-off (in_valid: +27.8 ps flat, +35.6 ps at sign-off),
+Flat timing of the top with its four tiles reads setup +17.4 ps at SS and
+hold +10.5 ps at FF in both modes. It reads the input budgets about 22 ps
+tighter than sign-off (out_ready: +17.4 ps flat, +39.8 ps at sign-off),
 because it counts them from the mean clock arrival over the tiles'
 registers too.
 
 The tile's views were compared with flat timing, endpoint by endpoint, for
-the slow and fast views in both modes (runs/route_r11_top_views.txt). Out
-of a tile they read within -4.3 and +4.2 ps of flat setup and -1.1 and
-+2.0 ps of flat hold. Into a tile they are optimistic: setup by +25.4 to
-+57.0 ps on all 324 tile inputs, because a view gives each input one setup
+the slow and fast views in both modes (runs/route_r13_top_views.txt). Out
+of a tile they read within -1.0 and +3.3 ps of flat setup and -0.9 and
++0.9 ps of flat hold. Into a tile they are optimistic: setup by +22.4 to
++76.6 ps on all 324 tile inputs, because a view gives each input one setup
 figure with neither the input's slew nor the derate, and hold by up to
-+8.2 ps. Time the paths into the tiles from the tile's netlist and SPEF. The
++9.6 ps. Time the paths into the tiles from the tile's netlist and SPEF. The
 views are written in func mode and carry no check on a tile's scan_en pin,
-which flat timing bounds in shift mode (+1,557.2 ps at SS).
+which the top's shift-mode constraints bound (+1,655.2 ps at SS).
 
-The worst slew at SS is 311.5 ps, within 3% of the 320-ps limit, at a pin
-inside the top.
+The worst slew at SS is 317.7 ps, within 1% of the 320-ps limit, at the
+enable pin of a clock gate inside the top
+(u_regfile.g_entry[31].u_gate.u_icg).

@@ -128,9 +128,6 @@ Seen and left open:
   report spreads each tile over its view's clock tree paths, the spine
   stays at 55% (widths between 46.0 and 50.6 um were not tried), and
   sign-off's drc check runs the deck on the windows that the command draws.
-- The integration notes' tables other than the reset timing still carry
-  route_r11_top's figures. route_r13_top's integration tables and views
-  comparison are in runs/, and were not yet copied into the notes.
 - No ECO or metal-change scripts of earlier layouts are left unused; the
   top's ECO stage is part of the flow.
 
