@@ -24,6 +24,8 @@ MARGIN_Y_ROWS = 8
 MEMORY_GAP = 1.08
 BAND_MARGIN = 2.16
 CLOCK_PIN_OFFSET = 3.0
+# Clock pin width in M7 minimum widths: that of the clock trunk
+CLOCK_PIN_WIDTHS = 3
 
 # The spine widens past SPINE_WIDTH until the top's cells, grown by
 # PLACED_GROWTH for scan flops, repair, the clock tree and hold buffers, fill
@@ -349,13 +351,21 @@ def main():
     for x0, x1 in ((core_x0, spine_x0), (spine_x1, core_x1)):
         lines.append(f"create_blockage -region {{{x0:.3f} {centre_y - mid / 2:.3f} {x1:.3f} {centre_y + mid / 2:.3f}}} -soft")
 
-    # The clock trunk runs north on M7 from this corner pin, over u_tile_0
+    # The clock trunk runs north on M7 from this corner pin, over u_tile_0.
+    # The pin is as wide as the trunk (clock_tree.tcl): three times the
+    # layer's minimum width. ASAP7's design rule manual (section 3.16, M6-M7
+    # design rules, M7.W.3) forbids an M7 width that is an even multiple of
+    # the minimum, which twice the track pitch (four times the minimum) was.
     m7_offset, m7_pitch = tracks["M7"][0], tracks["M7"][1]
+    m7_min_width = db.getTech().findLayer("M7").getWidth() / dbu
+    clock_pin_width = CLOCK_PIN_WIDTHS * m7_min_width
+    if CLOCK_PIN_WIDTHS % 2 == 0:
+        fail(f"clock pin width {clock_pin_width:.3f} um is an even multiple of the M7 minimum width")
     clock_x = m7_offset + snap_down(core_x0 + CLOCK_PIN_OFFSET - m7_offset, m7_pitch)
     lines += [
         "",
         "# Clock: southwest corner, on an M7 track over u_tile_0",
-        f"place_pin -pin_name core_clk -layer M7 -location {{{clock_x:.3f} 0}} -pin_size {{{2 * m7_pitch:.3f} 0.5}} -force_to_die_boundary",
+        f"place_pin -pin_name core_clk -layer M7 -location {{{clock_x:.3f} 0}} -pin_size {{{clock_pin_width:.3f} 0.5}} -force_to_die_boundary",
         "",
     ]
     (out_dir / "floorplan.tcl").write_text("\n".join(lines))
