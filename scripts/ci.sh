@@ -2,8 +2,8 @@
 # Continuous integration checks
 #
 # Runs the function checks, the tile through placement with its gate and
-# early sign-off, the library set check, the floorplan and scan target
-# check, the four-state reset simulation, and the top's synthesis with its
+# early sign-off, the library set check, the self-test of the spacing rules
+# at short edges, the floorplan and scan target check, the four-state reset simulation, and the top's synthesis with its
 # early sign-off. Every step runs even after a failure, and the last line
 # counts them.
 set -u
@@ -55,6 +55,9 @@ step libs-selftest tests/check_libs_selftest.sh
 # Scan shift and Vt report checks, each on a damaged copy of the placed tile
 step scan-selftest tests/scan_shift_selftest.sh
 step vt-selftest tests/vt_report_selftest.sh
+
+# The spacing rules at short edges, on drawn cases
+step short-edges-selftest python3 tests/short_edges_selftest.py --work build/ci/short_edges_selftest
 
 # Floorplan and scan targets
 step floorplan-check python3 scripts/check_floorplan.py tile

@@ -6,7 +6,8 @@
 # with clock insertion and skew, the Vt split, the floorplan targets and the
 # four-state reset simulation. Every step runs even after a failure, and the
 # last line counts them. `make signoff` builds the tile first and calls this
-# script, which builds the top itself.
+# script, which builds the top itself. The spacing rules at short edges
+# (rules/short_edges.drc) run over both whole layouts.
 #
 # The tile's sign-off (4 jobs) runs while the top is built, since it needs
 # only the tile. The top's sign-off (14 jobs) follows the top's build and the
@@ -73,6 +74,11 @@ own_checks() {
   run_step scan-selftest tests/scan_shift_selftest.sh
   run_step vt-selftest tests/vt_report_selftest.sh
   run_step flat-selftest python3 tests/flat_timing_selftest.py
+  # Spacing at short edges over the whole of both layouts (sign-off's deck
+  # reads only some windows of a large die), and its self-test
+  run_step short-edges python3 scripts/short_edges.py --out $out/short_edges --threads 4 \
+    mvu_tile=$tile_results/6_final.gds:mvu_tile mvu_top=$top_results/6_final.gds:mvu_top
+  run_step short-edges-selftest python3 tests/short_edges_selftest.py --work $out/short_edges_selftest
   # Floorplan and scan targets, and the four-state reset simulation
   run_step floorplan-check python3 scripts/check_floorplan.py
   run_step fourstate tests/fourstate.sh
@@ -104,7 +110,7 @@ passed=0
 failed=0
 failures=""
 for name in top-build tile-signoff top-signoff tile-scan top-scan flat-timing vt-report \
-  scan-selftest vt-selftest flat-selftest floorplan-check fourstate; do
+  scan-selftest vt-selftest flat-selftest short-edges short-edges-selftest floorplan-check fourstate; do
   echo "signoff: === $name: $(cat $logs/$name.command 2>/dev/null)"
   if [ $name = top-build ]; then
     tail -n 40 $logs/$name.log 2>/dev/null || echo "signoff: no log for $name"

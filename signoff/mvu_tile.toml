@@ -6,6 +6,11 @@ synth = "build/mvu_tile/results/asap7/mvu_tile/base/1_2_yosys.v"
 odb = "build/mvu_tile/results/asap7/mvu_tile/base/6_final.odb"
 gds = "build/mvu_tile/results/asap7/mvu_tile/base/6_final.gds"
 
+# The flow's deck, and the project's own rules for spacing at short edges
+# on M1 to M3, which the flow's deck leaves unchecked at wire ends
+[decks]
+own = ["rules/short_edges.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/mvu_tile/func.sdc"]

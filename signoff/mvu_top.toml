@@ -14,6 +14,11 @@ synth = "build/mvu_top/results/asap7/mvu_top/base/1_2_yosys.v"
 odb = "build/mvu_top/results/asap7/mvu_top/$variant/6_final.odb"
 gds = "build/mvu_top/results/asap7/mvu_top/$variant/6_final.gds"
 
+# The flow's deck, and the project's own rules for spacing at short edges
+# on M1 to M3, which the flow's deck leaves unchecked at wire ends
+[decks]
+own = ["rules/short_edges.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/mvu_top/func.sdc"]
