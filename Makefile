@@ -36,13 +36,25 @@ help:
 LIBS := $(BUILD)/platform/asap7
 LIBS_STAMP := $(BUILD)/platform/asap7.stamp
 
+# ROUTER_EOL=1 (an experiment, off by default) gives the router the end-of-line
+# rule of flow/router_eol.py on M1 to M3, in a copy of the technology LEF.
+# Give it a build folder of its own (BUILD=...): every stage is redone.
+LIBS_COMMAND := $(PYTHON) $(PROJECT_ROOT)/flow/setup_libs.py --kit $(FLOW_HOME)/platforms/asap7 --out $(LIBS)
+LIBS_EXTRA_FILES :=
+LIBS_EXTRA_SETTINGS :=
+ifneq ($(ROUTER_EOL),)
+LIBS_EXTRA_FILES := $(PROJECT_ROOT)/flow/router_eol.py
+LIBS_EXTRA_SETTINGS := --setting ROUTER_EOL=$(ROUTER_EOL)
+LIBS_COMMAND := sh -c '$(LIBS_COMMAND) && $(PYTHON) $(PROJECT_ROOT)/flow/router_eol.py --kit $(FLOW_HOME)/platforms/asap7 --libs $(LIBS)'
+endif
+
 .PHONY: libs
 libs:
 	@$(STAMP) --name libs --stamp $(LIBS_STAMP) \
-	  --files $(PROJECT_ROOT)/flow/setup_libs.py $(FLOW_HOME)/platforms/asap7/config.mk \
-	  --setting FLOW_HOME=$(FLOW_HOME) \
+	  --files $(PROJECT_ROOT)/flow/setup_libs.py $(FLOW_HOME)/platforms/asap7/config.mk $(LIBS_EXTRA_FILES) \
+	  --setting FLOW_HOME=$(FLOW_HOME) $(LIBS_EXTRA_SETTINGS) \
 	  --outputs $(LIBS)/config.mk \
-	  -- $(PYTHON) $(PROJECT_ROOT)/flow/setup_libs.py --kit $(FLOW_HOME)/platforms/asap7 --out $(LIBS)
+	  -- $(LIBS_COMMAND)
 
 # Tile (mvu_tile)
 
