@@ -78,8 +78,10 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--klayout", default="klayout")
     arguments = parser.parse_args()
+    # KLayout takes a relative report path from the layout's folder
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    out = out.resolve()
     klayout = shutil.which(arguments.klayout)
     if klayout is None:
         print(f"short edges: {arguments.klayout} not found")
@@ -93,7 +95,7 @@ def main():
         try:
             if not Path(gds).is_file():
                 raise RuntimeError(f"no layout {gds}")
-            report = run(klayout, name, gds, top, out, arguments.threads)
+            report = run(klayout, name, str(Path(gds).resolve()), top, out, arguments.threads)
             count = summarise(name, report)
         except RuntimeError as error:
             print(f"{name}: {error}")

@@ -103,8 +103,10 @@ def main():
     if klayout is None:
         print(f"short-edges selftest: {arguments.klayout} not found: FAIL")
         return 1
+    # KLayout takes a relative report path from the layout's folder
     work = Path(arguments.work) if arguments.work else Path(tempfile.mkdtemp(prefix="short_edges_"))
     work.mkdir(parents=True, exist_ok=True)
+    work = work.resolve()
 
     failures = 0
     cases = [("clean", CLEAN, None)] + DAMAGED
