@@ -70,25 +70,11 @@ proc eco::slow_clock_nets {} {
 }
 
 
-# Rip up the wires of every signal net; the global route's guides stay
-proc eco::destroy_signal_wires {} {
-  set count 0
-  foreach net [[eco::block] getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
 # Detailed routing, again after DRT-1231. On a routed database the router
 # can stop with a pin that has no access point, on a net that the ECO did
 # not touch, whose own wires block the pin. The error names the pin only in
-# the log (ECO_LOG). Ripping up that one net left the router with 526
-# violations that 30 iterations did not reduce (route_r14_top), so every
-# signal net loses its wires and is routed again from its guide; at most
-# ECO_ROUTE_ATTEMPTS times in all.
+# the log (ECO_LOG), so the net is found there, loses its wires, and
+# routing starts again; at most ECO_ROUTE_ATTEMPTS times in all.
 proc eco::route {arguments} {
   set log $::env(ECO_LOG)
   set block [eco::block]
@@ -115,9 +101,12 @@ proc eco::route {arguments} {
       if { $inst eq "NULL" } {
         error "eco: DRT-1231 names $pin, whose instance is not in the database"
       }
+      set net [[$inst findITerm [string range $pin [expr { $cut + 1 }] end]] getNet]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 9417 "eco: DRT-1231 on $pin in attempt $attempt: net [$net getName] loses its wires"
     }
-    set count [eco::destroy_signal_wires]
-    utl::warn FLW 9417 "eco: DRT-1231 on [join [lmap {- pin} $pins {set pin}] { }] in attempt $attempt: $count signal nets are routed again from their guides"
   }
 }
 
@@ -277,28 +266,22 @@ if { [dict size $nets] > 0 } {
   # Rip up every net of a violation that the router left, the old nets
   # beside the new ones too, and route them again. In the first run of
   # release 1.2 three new buffers' nets stayed shorted against clock leaf
-  # wires through all 30 iterations. A second round gives the same nets the
-  # same result, so from then on every signal net is routed again.
+  # wires through all 30 iterations.
   for {set round 1} {$round < $::env(ECO_ROUTE_ATTEMPTS)} {incr round} {
     lassign [eco::drc_nets $::env(REPORTS_DIR)/eco_route_drc.rpt] count names
     if { $count == 0 } {
       break
     }
-    if { $round == 1 } {
-      foreach name $names {
-        set net [$block findNet $name]
-        if { $net eq "NULL" } {
-          error "eco: the routing report names net $name, which is not in the database"
-        }
-        if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-        }
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        error "eco: the routing report names net $name, which is not in the database"
       }
-      utl::warn FLW 9422 "eco: $count violations left, round $round routes [llength $names] nets again: [join $names { }]"
-    } else {
-      set ripped [eco::destroy_signal_wires]
-      utl::warn FLW 9423 "eco: $count violations left, round $round routes all $ripped signal nets again from their guides"
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    utl::warn FLW 9422 "eco: $count violations left, round $round routes [llength $names] nets again: [join $names { }]"
     eco::route $route_args
   }
 } else {
