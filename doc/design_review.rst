@@ -39,6 +39,10 @@ had no part in it and was given the requirements, the plan and the register
 port's RTL. DR-37 to DR-39 are its findings, each shown by a simulation of a
 copy of the RTL.
 
+DR-40 and DR-41 were found in the GDS of route_r13_top after its release,
+with the kit's design rule manual, where sign-off's drc check had passed:
+its deck reads only some windows of a large die, and misses some rules.
+
 The last column names the run that covers each finding: a bench run of the
 testbench, named as in the specification, section "Verification plan", or a
 flow run, named as in the table of runs. Where no run covers a finding, it
@@ -558,3 +562,37 @@ build/ (route_r11_top is release 1.2).
        core_rst_n to stay low across a rising edge of reg_clk in scan mode.
      - None. scan_reset_tb holds the core reset for at least 6 reg_clk
        edges.
+   * - DR-40
+     - medium
+     - The core_clk pin was 0.128 um wide on M7, twice the track pitch and
+       four times the layer's minimum width, which the design rule manual
+       forbids (M6-M7 design rules, M7.W.3: no width that is an even
+       multiple of the minimum). The flow's deck flags its edge at
+       (7.504, 0.500) um in the top's GDS, in a window that sign-off did not
+       draw.
+     - The pin is as wide as the clock trunk's non-default rule, three
+       minimum widths (0.096 um), and the floorplan generator stops on an
+       even multiple.
+     - Run route_r14_top: sign-off's drc on the base flow's GDS, with the
+       windows that cover the pin (--seed 78). No layout with the new pin
+       has been signed off yet.
+   * - DR-41
+     - medium
+     - The design rule manual sets M1 to M3 spacing by the lengths of the
+       two facing edges (M1-M3 design rules, S.1 to S.5): 25 nm from an edge
+       of 36 nm or less to a longer one, 27 to 31 nm between two short
+       edges. The flow's deck applies S.2 to S.5 only to polygons with no
+       longer edge, so no wire end is measured; the tile of route_r13_top,
+       built again unchanged, broke them 7,886 times, at the router's M1 vias on cell pins and beside
+       the supply via stacks' M3 pads. The router follows the kit's
+       technology LEF, which keeps 18 nm.
+     - None in the layout yet: the misses stand in sign-off's pending list
+       with their figures. rules/short_edges.drc measures them (sign-off
+       runs it as an own deck, and make signoff over both whole dies). A
+       router rule from the manual's figures (make ROUTER_EOL=1) cut the
+       tile's to 1,360 in run eol_r1_tile, but left one slew miss and was
+       not built at the top.
+     - tests/short_edges_selftest.py: the own deck flags each of its five
+       damaged layouts with its rule and nothing on the clean one (the
+       flow's deck, run once by hand on the same layouts, gave no marker).
+       Runs route_r14_top and eol_r1_tile.

@@ -70,6 +70,12 @@ its east edge.
 Pins
 ----
 
+The core_clk pin of route_r13_top, whose views you have, is 0.128 um wide,
+an even multiple of the M7 minimum width, which the design rule manual
+forbids (M6-M7 design rules, M7.W.3). The next layout draws it 0.096 um
+wide on the same track, at x = 7.456 to 7.552 um (372.662 to 372.758 um in
+the mirrored copy), so keep your clock spine's landing on that track.
+
 Every signal pin but core_clk is a small rectangle at the die edge, of
 0.024 x 0.084 um on M5, 0.032 x 0.069 um on M7, 0.069 x 0.032 um on M6 and
 0.084 x 0.024 um on M4. Pins stand as close as 0.096 um on M4 and M5 and
@@ -834,6 +840,16 @@ commit 8eeef16 then reused the build of route_r13_top and passed at both
 levels, flat timing included. Release 1.2 (route_r11_top) passed in the same
 way at commit 287c155. Sign-off's drc check ran the kit's deck on 203 of the
 top's 1,014 windows, as the command draws them.
+
+Your chip-level DRC will also find the design rule manual's M1 to M3
+spacing at short edges broken (M1-M3 design rules, S.2 to S.5), which the
+flow's deck leaves unchecked at wire ends: M1 gaps of 18 to 30 nm where
+the router's vias land on cell pins, and M3 wires 21 nm beside the supply
+via stacks' pads. Measured with rules/short_edges.drc on the GDS of
+route_r14_top's base flow and its tile, which has the same cells and wires
+as route_r13_top's tile, there are 15,231 in the top's own layout and 7,886
+in each tile. route_r13_top's own top layout was not measured, since its
+build was not kept. The flow's stock designs break the same rules.
 
 Flat timing of the top with its four tiles reads setup +17.4 ps at SS and
 hold +10.5 ps at FF in both modes. It reads the input budgets about 22 ps

@@ -1033,6 +1033,18 @@ too), and marks every SLVT cell dont-use. Synthesis, clock tree synthesis,
 hold fixing and ECOs read only this set, so none of them can place an SLVT
 cell. The kit's DRC and LVS decks apply unchanged.
 
+The design rule manual sets the spacing of M1, M2 and M3 by the lengths of
+the two facing edges (M1-M3 design rules, S.1 to S.5), and the flow's deck
+leaves those rules unchecked at wire ends. rules/short_edges.drc measures
+them: sign-off runs it as an own deck at both levels, and make signoff runs
+it over both whole dies (scripts/short_edges.py). The kit's technology LEF
+gives the router 18 nm where the manual asks 25 to 31 nm, so both levels
+still break these rules where the router's vias land on cell pins, and on
+M3 beside the supply via stacks' pads. The misses stand in sign-off's
+pending list with their counts. ``make ROUTER_EOL=1`` gives the router an
+end-of-line rule from the manual's figures in a copy of the technology LEF
+(flow/router_eol.py), an experiment that the build does not use yet.
+
 LVT is the first flavour of the set, so flip-flops, clock buffers, ties, taps
 and fill are LVT. The rest of the logic uses RVT and LVT as timing requires.
 A per-level Vt report, read from the routed databases of mvu_tile and

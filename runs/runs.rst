@@ -519,6 +519,46 @@ router's count. A dash means that the stage was not reached.
      - 0 (22.54%)
      - 0 after 7 passes, 19 min 24 s
      - record run: tile gatesim (assertion from all ones) and top levels failed; release run SIGNOFF PASS at both levels (tile setup +29.5 ps, hold +10.5 ps), 12 of 12 own checks; flat setup +17.4 ps, hold +10.5 ps, skew 94.6 ps; 42,212 own cells, 5,902.44 um2; reset gate on the register port
+   * - route_r14_top
+     - 1af0054 (make tile-abstract from an empty build/; tile inputs as at 0e53bb1)
+     - mvu_tile
+     - sign-off
+     - 0 (+29.5)
+     - 0
+     - +10.5
+     - 0 (13.66%)
+     - 0 after 7 passes, 38 min 17 s
+     - SIGNOFF OPEN (drc: 3,989 + 2,366 + 549 + 742 spacing misses at short edges, pending); same stamps and slacks as route_r13_top
+   * - route_r14_top
+     - 0e53bb1 (make signoff, top from synthesis); ECO again at 5df8662
+     - mvu_top
+     - ECO stage, stopped
+     - -4.4 before the ECO (flow's report)
+     - --
+     - -13.7 before the ECO
+     - 0 (22.54%)
+     - base flow 0 after 5 passes, 23 min 31 s; ECO 526 left (527 after routing every net again)
+     - core_clk pin 0.096 um; 23,128 spacing misses at short edges over the base GDS; no sign-off
+   * - eol_r1_tile
+     - 0e53bb1 with the router end-of-line rule (now make ROUTER_EOL=1)
+     - mvu_tile
+     - sign-off timing
+     - 0 (+34.3)
+     - 0
+     - +11.3
+     - 0 (13.67%)
+     - 0 after 7 passes, 37 min 9 s
+     - 1,360 spacing misses at short edges (7,886 stock); one slew miss, 336.6 ps
+   * - eol_r1_top
+     - as eol_r1_tile
+     - mvu_top
+     - base flow GDS, stopped
+     - --
+     - --
+     - --
+     - 0 (22.58%)
+     - 0 after 8 passes, 48 min 29 s at the lowest priority
+     - 3,621 spacing misses at short edges over the die (23,128 stock)
 
 Records:
 
@@ -570,3 +610,8 @@ Records:
 - route_r13_top.rst: the reset gate latch on reg_ack and reg_rdata, two
   stopped runs, the tile's hold margin and the top's ECO setup margin, both
   levels SIGNOFF PASS under the release bars, and the hand-off views.
+- eol_r1_tile.rst: the router end-of-line rule on M1 to M3 at the tile and
+  the top (eol_r1_top), against the stock LEF.
+- route_r14_top.rst: the core_clk pin at three M7 minimum widths, the own
+  deck for spacing at short edges, the tile's sign-off with those misses
+  pending, and the top's ECO stage, which did not route.

@@ -66,19 +66,47 @@ function was cut or added to meet an estimate.
 
 ## Status
 
-Run route_r13_top is signed off at both levels. The release run,
-`SIGNOFF_RELEASE=1 make signoff` at commit 8eeef16, reused the build and
-gave SIGNOFF PASS for mvu_tile and mvu_top under the release bars, with 12
-of 12 own checks, flat timing and its clock tree check; `make handoff` then
-wrote the views of this run. The record run before it, at commit 7f31ac2,
-failed the tile's gate-level simulation (the register port's new assertion
-fired from the all-ones start, see below) and, through it, the top's levels
-check, and flat timing counted one shift-mode endpoint that only the reset
-pins reach; commits 1b27b9f and 967b169 answer both without touching the
-layout (runs/route_r13_top.rst). Later commits change only documents and
-records.
+Nothing is signed off at the moment. The last layout that passed sign-off,
+route_r13_top, has two faults that its sign-off did not show: its core_clk
+pin is 0.128 um wide on M7, an even multiple of the layer's minimum width
+(design rule manual, M6-M7 design rules, M7.W.3), and both levels break the
+manual's M1 to M3 spacing at short edges (M1-M3 design rules, S.2 to S.5),
+which the flow's deck leaves unchecked at wire ends.
 
-Changed since release 1.2:
+The flow now draws the pin 0.096 um wide, the width of the clock trunk
+(commit 7ccb73d), and rules/short_edges.drc measures the spacing at short
+edges: sign-off runs it as an own deck at both levels, and make signoff
+runs it over both whole dies (scripts/short_edges.py, commit 0e53bb1). The
+layout with the new pin, run route_r14_top (runs/route_r14_top.rst), did not
+finish. The tile, unchanged from route_r13_top, gave SIGNOFF OPEN: every
+check passed but drc, whose only failures are the spacing misses listed in
+signoff/pending. The top routed clean in the base flow, but its ECO stage
+left 526 routing violations around the cells it had resized and inserted,
+so the top has no ECO database, no sign-off run, no flat timing and no
+hand-off views. The hand-off views and the figures below are still those of
+route_r13_top.
+
+On the top's base GDS, sign-off's drc with the windows that cover the pin
+(--seed 78) was run to check the pin. The spacing misses at short edges,
+over the whole die of route_r14_top's base GDS and of the tile:
+
+| Rule | Top's own layout | One tile | Gaps (nm) |
+|---|---|---|---|
+| M1.S.2 (25 nm tip to side) | 7,956 | 3,989 | 18 to 24 |
+| M1.S.4 (31 nm tip to tip) | 4,096 | 2,606 | 19 to 28 |
+| M1.S.5 (31 nm tip to tip) | 1,657 | 549 | 18 to 30 |
+| M3.S.2 (25 nm tip to side) | 1,522 | 742 | 21 |
+
+They lie where the router's M1 vias land on cell pins, and on M3 beside the
+supply via stacks' pads: the kit's technology LEF gives the router 18 nm
+there. The flow's stock gcd design breaks the same four rules. A router rule
+from the manual's figures (make ROUTER_EOL=1, an experiment that the build
+does not use) cut the markers to 1,360 in the tile and 3,621 over the top
+(runs/eol_r1_tile.rst), routed both levels clean and kept the tile's
+sign-off slacks (setup +34.3 ps, hold +11.3 ps), but left one slew miss in
+the tile (336.6 ps against 320 ps).
+
+Changed in route_r13_top since release 1.2:
 
 - A core reset in the edges after a packet's last beat no longer loses its
   words. The input interface lets such a packet run on to its memory for
@@ -104,6 +132,21 @@ Changed since release 1.2:
 
 Seen and left open:
 
+- route_r14_top's ECO stage: 526 violations that the router did not reduce,
+  the same after routing every signal net again, within a few micrometres
+  of two upsized AO32x2 cells, an AO21x2, the clock buffer copies and the
+  hold buffers beside the register port's pins. What blocks the router
+  there was not found.
+- The spacing misses at short edges above, at both levels, in
+  signoff/pending with their counts.
+- Global routing of route_r14_top took the clock trunk's double-width rule
+  off the four tile branches (GRT-0273). route_r13_top's log was not kept.
+- Sign-off's own deck counts 2,366 of M1.S.4 in the tile, where
+  scripts/short_edges.py counts 2,606 over the same GDS; the difference was
+  not traced.
+- Neither die has been through the flow's deck whole: sign-off reads a
+  fifth of its windows, and a trial on the tile alone was stopped after 27
+  minutes in the front-end rules.
 - The register port's assertion that stands for the false path into the
   reset gate latch has no start-up guard. From an all-ones start it fires
   before any reset, so the tile's bench, which simulates the top's RTL
@@ -153,8 +196,9 @@ channel of 8.64 um.
 
 The project needs the installed OpenROAD-flow-scripts with its ASAP7
 platform, OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog,
-Python 3 with KLayout's Python module (for the hand-off and the GDS
-picture) and the machine's `signoff` command, which is the project's
+KLayout (klayout in batch mode, for the own deck rules/short_edges.drc),
+Python 3 with KLayout's Python module (for the hand-off, the GDS picture and
+the own deck's reports) and the machine's `signoff` command, which is the project's
 sign-off. Only SIGNOFF PASS from `signoff run` counts as signed off.
 
 ## Building
@@ -176,8 +220,8 @@ build/. scripts/signoff.sh builds the top (make top-eco, or make top-final
 with SIGNOFF_TOP_VARIANT=base) while the tile's sign-off run goes on, then
 runs the top's sign-off beside the project's own
 checks: the scan shift simulation through every chain, the Vt report, the
-floorplan check, the four-state reset simulation and each check's
-self-test. Flat timing with insertion delay and skew over every sink comes
+spacing at short edges over both whole dies, the floorplan check, the
+four-state reset simulation and each check's self-test. Flat timing with insertion delay and skew over every sink comes
 last, since it reads both sign-off runs' netlists and parasitics. It also
 fails on any path from a reset pin to the other clock's outputs outside the
 register port's reset gate latch, and times a core reset that reaches that
@@ -196,7 +240,8 @@ level for each mode and corner.
 It runs signoff's lock, design, bench, coverage and mutant checks, the
 four-state reset simulation, the tile through placement with its gate
 checks and early sign-off, the library set check (no SLVT view) with its
-self-test, the scan shift and Vt report self-tests, the
+self-test, the scan shift and Vt report self-tests, the self-test of the
+spacing rules at short edges, the
 floorplan and scan target check with its self-test, and the top's
 synthesis on the placed tile's views with its early sign-off. Its last line
 counts the steps that passed and failed.
