@@ -90,7 +90,13 @@ Checks on the base GDS
 ----------------------
 
 ``signoff run signoff/mvu_top.toml -D variant=base --only drc --seed 78``
-reads the windows that cover the pin (result below).
+gave ``OPEN  drc  4 of 8 items passed`` (45 min on 8 jobs): the flow's deck
+ran its 258 rules on 203 of the 1,014 windows with no marker beyond the
+classes that stock blocks break, and one of those windows (window124)
+holds the pin, whose M7 there is a single 0.096 x 2.368 um rectangle, pin
+and trunk. The four failing items are the own deck's, as pending: M1.S.2
+11,945, M1.S.4 6,407, M1.S.5 2,207 and M3.S.2 2,264 over the whole GDS,
+each tile counted once.
 
 scripts/short_edges.py over the whole top (the tile cell counted once, in
 its own context):

@@ -87,7 +87,8 @@ hand-off views. The hand-off views and the figures below are still those of
 route_r13_top.
 
 On the top's base GDS, sign-off's drc with the windows that cover the pin
-(--seed 78) was run to check the pin. The spacing misses at short edges,
+(--seed 78) gave no marker of the flow's deck beyond the classes that stock
+blocks break; the pin and the trunk there form one 0.096-um M7 rectangle. The spacing misses at short edges,
 over the whole die of route_r14_top's base GDS and of the tile:
 
 | Rule | Top's own layout | One tile | Gaps (nm) |
@@ -141,9 +142,9 @@ Seen and left open:
   signoff/pending with their counts.
 - Global routing of route_r14_top took the clock trunk's double-width rule
   off the four tile branches (GRT-0273). route_r13_top's log was not kept.
-- Sign-off's own deck counts 2,366 of M1.S.4 in the tile, where
-  scripts/short_edges.py counts 2,606 over the same GDS; the difference was
-  not traced.
+- Sign-off's own deck counts fewer M1.S.4 markers than scripts/short_edges.py
+  over the same GDS (tile 2,366 against 2,606, top 6,407 against 6,712);
+  the other rules agree, and the difference was not traced.
 - Neither die has been through the flow's deck whole: sign-off reads a
   fifth of its windows, and a trial on the tile alone was stopped after 27
   minutes in the front-end rules.
