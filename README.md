@@ -83,13 +83,13 @@ check passed but drc, whose only failures are the spacing misses listed in
 signoff/pending. The top routed clean in the base flow, but its ECO stage
 left 526 routing violations around the cells it had resized and inserted,
 so the top has no ECO database, no sign-off run, no flat timing and no
-hand-off views. The hand-off views and the figures below are still those of
+hand-off views. The hand-off views and the target figures above are still those of
 route_r13_top.
 
 On the top's base GDS, sign-off's drc with the windows that cover the pin
 (--seed 78) gave no marker of the flow's deck beyond the classes that stock
-blocks break; the pin and the trunk there form one 0.096-um M7 rectangle. The spacing misses at short edges,
-over the whole die of route_r14_top's base GDS and of the tile:
+blocks break; the pin and the trunk there form one 0.096-um M7 rectangle.
+The spacing misses at short edges, over the whole die of route_r14_top's base GDS and of the tile:
 
 | Rule | Top's own layout | One tile | Gaps (nm) |
 |---|---|---|---|
@@ -103,7 +103,7 @@ supply via stacks' pads: the kit's technology LEF gives the router 18 nm
 there. The flow's stock gcd design breaks the same four rules. A router rule
 from the manual's figures (make ROUTER_EOL=1, an experiment that the build
 does not use) cut the markers to 1,360 in the tile and 3,621 over the top
-(runs/eol_r1_tile.rst), routed both levels clean and kept the tile's
+(runs/eol_r1_tile.rst), routed both levels clean, gave the tile
 sign-off slacks (setup +34.3 ps, hold +11.3 ps), but left one slew miss in
 the tile (336.6 ps against 320 ps).
 
